@@ -17,7 +17,7 @@ export DESIGN TOP THREADS TECH_DIR RUN_DIR SDC RTL_FILES MACROS
 
 TECH_FILES = $(addprefix $(TECH_DIR)/,tech.lef cells.lef slow.lib typ.lib fast.lib dont_use.txt \
 	layer_rc.tcl margins.tcl hold_cells.txt $(foreach macro,$(MACROS),$(macro).lef $(macro)_slow.lib $(macro)_typ.lib $(macro)_fast.lib))
-FLOW_LIB = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl $(FLOW_TRIAL)
+FLOW_LIB = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/plan.tcl $(FLOW_TRIAL)
 BLOCK_SETUP = flow/$(DESIGN)/setup.tcl
 
 .PHONY: measures ci model_test unit_test bench bench_signoff flow_ci early all tech synth floorplan place detail_place cts route finish signoff equivalence equivalence_synth \
@@ -67,20 +67,45 @@ define input_hash
 endef
 
 # Technology set-up
+# The block's own layer RC fit or stage margins in flow/$(DESIGN) take the place of the defaults in flow/tech/defaults.
+TECH_SOURCES = flow/tech/make_tech.tcl \
+	$(or $(wildcard flow/$(DESIGN)/layer_rc_fit.tcl),flow/tech/defaults/layer_rc_fit.tcl) \
+	$(or $(wildcard flow/$(DESIGN)/stage_margins.tcl),flow/tech/defaults/stage_margins.tcl)
+
 ifeq ($(TECH_DIR),$(BUILD)/tech)
 tech: $(TECH_DIR)/tech.lef
 
-$(BUILD)/tech.sha256: flow/tech/make_tech.tcl flow/tech/layer_rc_fit.tcl FORCE
-	$(call input_hash,flow/tech/make_tech.tcl flow/tech/layer_rc_fit.tcl,$(PDK_ROOT))
+$(BUILD)/tech.sha256: $(TECH_SOURCES) FORCE
+	$(call input_hash,$(TECH_SOURCES),$(PDK_ROOT))
 
 # Touch the outputs, since the generator keeps the kit's dates on the files that it copies
 $(TECH_FILES) &: $(BUILD)/tech.sha256
-	tclsh flow/tech/make_tech.tcl $(TECH_DIR)
+	tclsh flow/tech/make_tech.tcl $(TECH_DIR) flow/$(DESIGN)
 	touch $(TECH_FILES)
 else
 tech:
 	@echo "make: using the technology set-up in $(TECH_DIR)"
 endif
+
+# Refit the layer RC from the routed run in RUN_DIR into RC_FIT
+# TECH_DIR must hold the set-up that built the run, since the placement wire RC is scaled from its estimate.
+# The wire delay script fails on its own target, which this block misses, so only its estimate is checked here.
+RC_FIT ?= flow/tech/defaults/layer_rc_fit.tcl
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+REFIT_DIR = $(RUN_DIR)/refit_rc
+
+.PHONY: refit_rc
+refit_rc:
+	@echo "make: placement estimate of $(RUN_DIR) with $(TECH_DIR)/layer_rc.tcl"
+	rm -rf $(REFIT_DIR)
+	mkdir -p $(REFIT_DIR)
+	MEASURE_DIR=$(REFIT_DIR) $(PNR_RUN) scripts/wire_correlation.tcl > $(REFIT_DIR)/estimate.log 2>&1 \
+		|| echo "make: the wire delay script ended with a failure, its estimate is checked next"
+	@grep -F -q "long nets read from $(REFIT_DIR)/estimate_placement.spef" $(REFIT_DIR)/estimate.log \
+		|| { tail -20 $(REFIT_DIR)/estimate.log; echo "make: no complete placement estimate in $(REFIT_DIR)"; exit 1; }
+	FIT_RUN="$(RUN_DIR), layout of commit $(RUN_COMMIT)" tclsh flow/tech/fit_rc.tcl \
+		$(RUN_DIR)/final.def $(RUN_DIR)/views/$(TOP)_typ.spef $(TECH_DIR)/tech.lef $(TECH_DIR)/layer_rc.tcl \
+		200 $(RC_FIT) $(REFIT_DIR)/estimate_placement.spef
 
 # Synthesis
 synth: $(RUN_DIR)/1_synth.v

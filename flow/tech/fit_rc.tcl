@@ -8,6 +8,7 @@
 # is printed, and written to OUTPUT.tcl when that is given.
 # PLACEMENT.spef is the placement estimate of the same block made with the wire RC of LAYER_RC.tcl. Given it,
 # the wire RC is scaled so that the estimate's median total R and C per net meet the extraction's.
+# FIT_RUN, when set, names the run and its commit in the written file.
 
 if {[llength $argv] < 4 || [llength $argv] > 7} {
     puts stderr "usage: tclsh flow/tech/fit_rc.tcl ROUTED.def EXTRACTED.spef TECH.lef LAYER_RC.tcl\
@@ -417,6 +418,7 @@ proc median {values} {
 puts ""
 puts [format "%-8s %9s %5s  %-22s %-22s %-22s %-22s" layer length_um nets \
     "C now: ratio, in 10%" "C fit: ratio, in 10%" "R now: ratio, in 10%" "R fit: ratio, in 10%"]
+set quality {}
 foreach layer $layers {
     set group {}
     foreach sample $samples {
@@ -438,6 +440,13 @@ foreach layer $layers {
         lappend cells [format "%.3f, %3.0f%%" [median $ratios] [expr {100.0 * $close / [llength $group]}]]
     }
     puts [format "%-8s %9.0f %5d  %-22s %-22s %-22s %-22s" $layer $length [llength $group] {*}$cells]
+    if {[llength $group]} {
+        lassign $cells -> c_fit -> r_fit
+        lappend quality [format "# %s: %d nets, C %s, R %s" $layer [llength $group] \
+            [regsub {, *(\d+%)} $c_fit { (\1)}] [regsub {, *(\d+%)} $r_fit { (\1)}]]
+    } else {
+        lappend quality "# $layer: 0 nets"
+    }
 }
 
 # Scale the wire RC of the placement estimate
@@ -484,11 +493,15 @@ if {$placement_file ne ""} {
 # A layer that was not fitted keeps its value from LAYER_RC.tcl and says so.
 set commit unknown
 catch {set commit [exec git -C [file dirname [info script]] rev-parse --short HEAD]}
+set run [expr {[info exists ::env(FIT_RUN)] && $::env(FIT_RUN) ne "" ? $::env(FIT_RUN) : [file dirname $def_file]}]
 set lines [list "# Layer RC fitted to extraction" \
-    "# Written by flow/tech/fit_rc.tcl from the routed block's [file tail $def_file] and [file tail $spef_file]," \
-    "# [llength $samples] nets of $min_length um or more, with the repository at $commit. Command:" \
+    "# Written by flow/tech/fit_rc.tcl from [file tail $def_file] and [file tail $spef_file]," \
+    "# [llength $samples] nets of $min_length um or more, with the repository at $commit." \
+    "# Run: $run. Command:" \
     "#   tclsh flow/tech/fit_rc.tcl [join $argv]" \
-    "# Units are kohm and pF per um." ""]
+    "# Units are kohm and pF per um." \
+    "# Fit quality per layer, on the nets with at least 80% of their wire on it: the median of extracted over" \
+    "# estimated total C and R, and the share within 10%." {*}$quality ""]
 foreach layer $layers {
     set kept {}
     foreach {name fitted current} [list R $fitted_r $layer_r C $fitted_c $layer_c] {

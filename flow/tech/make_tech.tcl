@@ -1,11 +1,11 @@
 #!/usr/bin/env tclsh
 # Technology set-up
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: tclsh flow/tech/make_tech.tcl OUTDIR"
+if {[llength $argv] < 1 || [llength $argv] > 2} {
+    puts stderr "usage: tclsh flow/tech/make_tech.tcl OUTDIR \[BLOCK_DIR\]"
     exit 2
 }
-set out_dir [lindex $argv 0]
+lassign $argv out_dir block_dir
 
 if {![info exists ::env(PDK_ROOT)]} {
     puts stderr "make_tech: PDK_ROOT is not set"
@@ -274,15 +274,36 @@ if {[dict get $layer_c Metal1] < $metal1_lef_c} {
     dict set layer_c Metal1 $metal1_lef_c
 }
 
-# Take the fit to this block's extraction where it exists
+# Pick each default file or the block's own in its place
+# Names are kept relative to the repository, so that the files written do not depend on where it stands.
+set repository [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+proc flow_default {name} {
+    set file [file normalize [file join $::repository flow tech defaults $name]]
+    if {$::block_dir ne "" && [file exists [file join $::block_dir $name]]} {
+        set file [file normalize [file join $::block_dir $name]]
+    }
+    if {[string first $::repository/ $file] == 0} {
+        set file [string range $file [string length $::repository/] end]
+    }
+    return $file
+}
+if {$block_dir ne "" && ![file isdirectory $block_dir]} {
+    puts stderr "make_tech: no block folder $block_dir"
+    exit 1
+}
+
+# Take the fit to extraction
 # flow/tech/fit_rc.tcl writes it from a routed block. Its layer values replace the kit's, and its wire values
 # for the placement estimate replace the means of the layers.
-set fit_file [file join [file dirname [file normalize [info script]]] layer_rc_fit.tcl]
+set fit_file [flow_default layer_rc_fit.tcl]
 set fit_wires {}
 set use_fit 0
-if {[file exists $fit_file]} {
+if {[file exists [file join $repository $fit_file]]} {
     set fitted {}
-    foreach line [split [read_text $fit_file] \n] {
+    foreach line [split [read_text [file join $repository $fit_file]] \n] {
+        if {[regexp {^\s*(#.*)?$} $line]} {
+            continue
+        }
         if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer r c]} {
             if {$layer ni $signal_layers || ![string is double -strict $r] || ![string is double -strict $c] || $r <= 0 || $c <= 0} {
                 puts stderr "make_tech: $fit_file gives an unusable value for $layer"
@@ -293,6 +314,9 @@ if {[file exists $fit_file]} {
             lappend fitted $layer
         } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s} $line]} {
             lappend fit_wires [string trim $line]
+        } else {
+            puts stderr "make_tech: $fit_file has a line that is not a layer or wire RC: [string trim $line]"
+            exit 1
         }
     }
     if {[lsort $fitted] ne [lsort $signal_layers]} {
@@ -314,8 +338,8 @@ if {[file exists $fit_file]} {
 set capacitance_scale 1.12
 if {$use_fit} {
     set lines [list "# Layer RC for estimation" \
-        "# Written by flow/tech/make_tech.tcl from flow/tech/layer_rc_fit.tcl, the fit to this block's OpenRCX" \
-        "# extraction by flow/tech/fit_rc.tcl, and the technology LEF's via resistances." ""]
+        "# Written by flow/tech/make_tech.tcl from $fit_file, a fit to OpenRCX extraction" \
+        "# by flow/tech/fit_rc.tcl, and the technology LEF's via resistances." ""]
 } else {
     set lines [list "# Layer RC for estimation" \
         "# Written by flow/tech/make_tech.tcl from the PDK's LibreLane set-up (its RC fit from OpenROAD) and the" \
@@ -362,21 +386,48 @@ if {[llength $fit_wires]} {
 write_text $out_dir/layer_rc.tcl [join $lines \n]\n
 puts "make_tech: wrote $out_dir/layer_rc.tcl"
 
-# Write the stage margins
-# See the stage margins section of the flow guide for their basis.
-set margins {
-    "# Stage margins"
-    "# Written by flow/tech/make_tech.tcl. Extra setup uncertainty in ns, added to the specification's on every clock"
-    "# while the flow times a stage. Sign-off never sets it. Each value is the measured need on the 1,000 worst"
-    "# routed endpoints timed by a clock, with the estimates at the slow corner's capacitance, plus a reserve."
-    ""
-    "# Placement: measured need 0.29, reserve 0.11 for the spread between runs"
-    "set pje_place_margin 0.40"
-    ""
-    "# After the clock tree: measured need 0.08, reserve 0.12"
-    "set pje_cts_margin 0.20"
+# Read the stage margins
+# Each line sets one margin in ns, named flow_STAGE_margin. Any other line stops the script, and so does
+# flow_routed_margin, which the flow holds at zero once the wires are extracted.
+set margin_file [flow_default stage_margins.tcl]
+if {![file readable [file join $repository $margin_file]]} {
+    puts stderr "make_tech: cannot read the stage margins $margin_file"
+    exit 1
 }
-write_text $out_dir/margins.tcl [join $margins \n]\n
+set margins [dict create]
+foreach line [split [read_text [file join $repository $margin_file]] \n] {
+    if {[regexp {^\s*(#.*)?$} $line]} {
+        continue
+    }
+    if {![regexp {^\s*set\s+(flow_\w+_margin)\s+(\S+)\s*$} $line -> name value]
+            || ![string is double -strict $value] || $value < 0 || $name eq "flow_routed_margin"} {
+        puts stderr "make_tech: $margin_file has a line that is not a margin of 0 ns or more: [string trim $line]"
+        exit 1
+    }
+    dict set margins $name $value
+}
+foreach name {flow_place_margin flow_cts_margin} {
+    if {![dict exists $margins $name]} {
+        puts stderr "make_tech: $margin_file does not set $name"
+        exit 1
+    }
+}
+puts "make_tech: stage margins from $margin_file"
+
+# Write the stage margins
+# The block-prefixed names stay beside the generic ones until flow/pje/setup.tcl takes the generic names.
+set lines [list "# Stage margins" \
+    "# Written by flow/tech/make_tech.tcl from $margin_file." \
+    "# Extra setup uncertainty in ns, added to the specification's on every clock while the flow times a stage" \
+    "# before routing. Sign-off never sets it." ""]
+dict for {name value} $margins {
+    lappend lines "set $name $value"
+}
+lappend lines "" "# Earlier names of the same margins"
+dict for {name value} $margins {
+    lappend lines "set [regsub {^flow_} $name pje_] $value"
+}
+write_text $out_dir/margins.tcl [join $lines \n]\n
 puts "make_tech: wrote $out_dir/margins.tcl"
 
 puts "make_tech: done, [llength [glob -directory $out_dir *]] files in $out_dir"
