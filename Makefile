@@ -76,7 +76,7 @@ ifeq ($(TECH_DIR),$(BUILD)/tech)
 tech: $(TECH_DIR)/tech.lef
 
 $(BUILD)/tech.sha256: $(TECH_SOURCES) FORCE
-	$(call input_hash,$(TECH_SOURCES),$(PDK_ROOT))
+	$(call input_hash,$(TECH_SOURCES),$(PDK_ROOT) $(MACROS))
 
 # Touch the outputs, since the generator keeps the kit's dates on the files that it copies
 $(TECH_FILES) &: $(BUILD)/tech.sha256

@@ -16,10 +16,14 @@ set cell_ref $kit/libs.ref/sg13g2_stdcell
 set sram_ref $kit/libs.ref/sg13g2_sram
 set kit_flow $kit/libs.tech/librelane
 
+# Take the block's SRAMs from MACROS, which make sets
 set srams {
     RM_IHPSG13_1P_1024x64_c2_bm_bist
     RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_2P_256x16_c2_bm_bist
+}
+if {[info exists ::env(MACROS)] && [string trim $::env(MACROS)] ne ""} {
+    set srams $::env(MACROS)
 }
 
 # The kit has no SRAM view at -40 C. Its fast SRAM views are at -55 C and are paired with the cells' -40 C view.
