@@ -1,0 +1,553 @@
+Flow guide
+==========
+
+The flow takes a block from its RTL to a routed and extracted layout with timing views, in stages that
+are make targets. Each stage reads the database that the stage before it saved in the run folder and
+saves its own. The stage scripts in ``flow/lib`` serve every block. What belongs to one block stands in
+``flow/<design>``, and the technology set-up in ``flow/tech`` turns the kit into the files that every
+stage reads, together with the flow's defaults for estimation RC and stage margins. The tool that runs
+each step is listed in the README of the tool layer. The figures below come from this block, ``pje``.
+
+Running the flow
+----------------
+
+You run every target from the top of the repository, for example::
+
+   make finish DESIGN=pje RUN_DIR=build/pje_trial THREADS=4
+
+A target builds whatever it depends on. A stage runs again only when the content of one of its inputs has
+changed, so unchanged sources reuse the databases already in the run folder. A full run from synthesis
+to the views takes under 10 minutes with 4 threads on this block.
+
+.. list-table:: Make variables
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``DESIGN``
+     - ``pje``
+     - Block folder under ``flow/``
+   * - ``TOP``
+     - ``pje_top``
+     - Top module of the RTL
+   * - ``RTL_FILES``
+     - ``rtl/*.sv``, package first
+     - Sources for synthesis
+   * - ``SDC``
+     - ``constraints/func.sdc``
+     - Constraints of the main mode. Every other ``.sdc`` file in its folder is timed as a further mode.
+   * - ``MACROS``
+     - the block's three SRAM types
+     - Kit SRAMs whose views the technology set-up copies and the stages read
+   * - ``BUILD``
+     - ``build``
+     - Root of every output folder
+   * - ``TECH_DIR``
+     - ``$(BUILD)/tech``
+     - Technology set-up. Make builds it only at the default place and takes any other folder as it is.
+   * - ``RUN_DIR``
+     - ``$(BUILD)/$(DESIGN)``
+     - Run folder
+   * - ``THREADS``
+     - 4
+     - Threads of each layout session
+   * - ``FLOW_TRIAL``
+     - empty
+     - Tcl file read after the block's set-up, to try other settings without editing the block's files
+   * - ``ROUTE_TIME_LIMIT``
+     - 7200
+     - Seconds after which detailed routing stops and keeps the violations left
+
+Stages and databases
+--------------------
+
+Every layout stage writes its log as ``<stage>.log`` in the run folder, and the timed stages also write
+their worst paths to ``<stage>.timing.rpt``. A stage that fails one of its checks keeps its files under a
+``.failed`` name, so that make never takes them as done. The margin column gives the stage margin in force
+while the stage times setup (see `Stage margins`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage script
+     - Block file
+     - Reads
+     - Saves in the run folder
+     - Margin
+   * - ``tech``
+     - ``flow/tech/make_tech.tcl``
+     - ``layer_rc_fit.tcl`` and ``stage_margins.tcl`` where the block has them
+     - the kit
+     - nothing (writes ``TECH_DIR``)
+     -
+   * - ``synth``
+     - the synthesis script of the tool layer
+     -
+     - RTL and constraints
+     - ``1_synth.v``
+     -
+   * - ``floorplan``
+     - ``flow/lib/floorplan.tcl``
+     - ``floorplan.tcl``
+     - ``1_synth.v``
+     - ``2_floorplan.odb``, ``.def``
+     - placement
+   * - ``place``
+     - ``flow/lib/place.tcl``
+     -
+     - ``2_floorplan.odb``
+     - ``3_place.odb``, ``.def``, ``.v``, ``3_place.chains``
+     - placement
+   * - ``detail_place``
+     - ``flow/lib/detail_place.tcl``
+     -
+     - ``3_place.odb``
+     - ``4_detail_place.odb``, ``.def``, ``.v``, ``4_detail_place.congestion.rpt``
+     - placement
+   * - ``cts``
+     - ``flow/lib/cts.tcl``
+     - ``clock.tcl``
+     - ``4_detail_place.odb``
+     - ``5_cts.odb``, ``.def``, ``.v``
+     - after the clock tree
+   * - ``route``
+     - ``flow/lib/route.tcl``
+     -
+     - ``5_cts.odb``
+     - ``6_groute.odb``, ``.def``, then ``7_route.odb``, ``.def``, ``.v``, ``.spef``
+     - after the clock tree at global routing, none after detailed routing
+   * - ``eco``
+     - ``flow/lib/eco.tcl``
+     - ``eco.tcl``
+     - ``7_route.odb``
+     - ``8_eco.odb``, ``.def``, ``.v``, SPEF of each round and corner
+     - none
+   * - ``finish``
+     - ``flow/lib/finish.tcl``
+     -
+     - ``8_eco.odb``
+     - ``final.odb``, ``.def``, ``.gds``, ``.png``, and in ``views/`` the netlists, abstract, SPEF per corner and
+       SDC per mode
+     - none
+   * - ``views``
+     - ``flow/lib/finish.tcl``, one session a corner
+     -
+     - ``final.odb``
+     - ``views/<top>_<corner>.lib`` for slow, typ and fast
+     - none
+
+``make measures`` runs the project's own checks on the finished layout, among them the wire delay and slack
+correlation scripts, which write their files to ``measures/`` in the run folder.
+
+Files of a new block
+--------------------
+
+A new block needs its RTL, its constraints and four files in ``flow/<design>``, written in OpenROAD's Tcl.
+Copy those of ``flow/pje`` and change what differs. You then run the flow with ``DESIGN``, ``TOP``,
+``RTL_FILES``, ``SDC`` and ``MACROS`` set on the command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Read by
+     - What it does
+   * - ``setup.tcl``
+     - every stage, first of all
+     - Sets the ``::flow(...)`` variables below
+   * - ``floorplan.tcl``
+     - the floorplan stage, after the netlist and constraints are read
+     - Sizes the die, makes tracks, places macros and pins, swaps flops for scan flops
+       (``swap_scan_flops``), builds the power grid and sets the routing layers
+   * - ``clock.tcl``
+     - the clock tree stage, before repair
+     - Builds the clock trees and checks them, and sets ``::flow(hold_margin)`` and ``::flow(goals.cts)``
+   * - ``eco.tcl``
+     - the ECO stage, after the routed design is extracted at every corner
+     - Runs the repair rounds on extracted wires and routes the changed nets again. It writes its rule check
+       to the file named by ``drc_report``.
+
+The variables of ``setup.tcl`` are these. The values are those of this block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Used by
+     - Meaning
+     - Value on ``pje``
+   * - ``top``
+     - every stage
+     - Top cell
+     - ``pje_top``
+   * - ``macros``
+     - every stage
+     - Macro masters whose LEF and Liberty are read
+     - the three SRAM types
+   * - ``sdc``
+     - every stage
+     - Main constraints, unless ``SDC`` is set
+     - ``constraints/func.sdc``
+   * - ``clocks``
+     - timing reports, global routing
+     - Clocks reported and judged against the goals
+     - ``clk hclk``
+   * - ``supply_nets``
+     - supply check
+     - Nets that every instance must reach
+     - ``VDD VSS``
+   * - ``margin_variable``
+     - constraints
+     - Tcl variable that holds the stage margin while the constraints are read
+     - ``pje_stage_margin``
+   * - ``margin.<stage>``
+     - constraints
+     - Name in ``margins.tcl`` of the margin of a stage
+     - placement margin at floorplan, place and detail_place, post-CTS margin at cts
+   * - ``site``, ``core_size``, ``core_margin``, ``macro_halo``, ``utilization``, ``aspect``
+     - floorplan, floorplan check
+     - Row site, fixed core size and die margin in um, halo round macros in um, utilization target and
+       aspect ratio
+     - ``CoreSite``, 3853.44 x 952.56, 7.56, 5.04, 0.46, 4.0
+   * - ``signal_layers``
+     - floorplan, clock tree, routing
+     - Lowest and highest signal routing layer
+     - ``Metal2 Metal5``
+   * - ``scan_map``, ``flop_pattern``, ``tie_pattern``
+     - scan swap and stitching
+     - Flop to scan flop pairs, flop masters that must have a pair, tie cells
+     - four pairs, ``sg13g2_*df*``, ``sg13g2_tie*``
+   * - ``scan_enable``, ``scan_in``, ``scan_out``
+     - scan stitching
+     - Port names
+     - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_chains``, ``chain_limit``, ``chain_column``
+     - scan stitching, floorplan check
+     - Chain indices of each clock, most flops on one chain, column width in um for the chain order
+     - chains 0 to 14 on ``clk`` and 15 on ``hclk``, 600, 20.0
+   * - ``slew_margin``, ``cap_margin``
+     - placement, clock tree, routing
+     - Margins of design rule repair in percent
+     - 30, 20
+   * - ``timing_driven``, ``density``
+     - placement
+     - Timing-driven global placement and target density
+     - 1, 0.60
+   * - ``max_fanout``
+     - checks, clock tree
+     - Fanout limit, also the size of the clock leaf clusters
+     - 8
+   * - ``goals.<stage>``
+     - timing reports
+     - Worst setup slack in ns that each clock should reach, reported as met or missed. At global routing a
+       missed goal gets one round of setup repair.
+     - ``clk -0.485 hclk -0.625`` at placement
+   * - ``route_estimate``, ``route_adjustments``
+     - detailed placement, routing
+     - Congestion estimate after detailed placement, and the capacity taken off each layer
+     - 1, ``Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15``
+
+The flow fills in what the block leaves unset. Global routing takes the post-CTS margin and a goal of
+minus that margin on every clock, and the routed stages take a margin of zero and no goals.
+
+The constraints must add the stage margin to the setup uncertainty of every clock. Read the variable named
+by ``::flow(margin_variable)`` and take zero when it does not exist, as the functional constraints of this
+block do, since sign-off never sets it.
+
+Technology set-up and defaults
+------------------------------
+
+``make tech`` writes the technology set-up to ``TECH_DIR``:
+
+* ``tech.lef`` without TopMetal2, the cell LEF, and the slow, typical and fast Liberty of the cells and of
+  each macro in ``MACROS``;
+* ``dont_use.txt`` and ``hold_cells.txt``, each entry with its reason;
+* ``layer_rc.tcl``, the estimation RC of every layer and via and the wire RC of the placement estimate;
+* ``margins.tcl``, the stage margins.
+
+The estimation RC and the margins come from two files in ``flow/tech/defaults``:
+
+* ``layer_rc_fit.tcl``, the per-layer RC fitted to a routed block's extraction, nominal, with the run, the
+  command and the fit quality in its head;
+* ``stage_margins.tcl``, one ``set flow_<stage>_margin`` line in ns for each stage, with the basis in its
+  comments. ``flow_place_margin`` and ``flow_cts_margin`` must be there.
+
+A new block uses the defaults as they are. When a block has a file of the same name in its own folder, the
+set-up takes that file in place of the default, and make hashes whichever file is used, so a change to
+either rebuilds the set-up, and every stage whose inputs then differ runs again. The set-up checks both files and stops on any line that is
+not a layer or wire RC, or not a margin of 0 ns or more. ``flow_routed_margin`` is refused, since the flow
+holds it at zero once wires are extracted. ``margins.tcl`` also repeats each margin under the earlier
+``pje_`` name, which the set-up of this block still reads.
+
+The set-up writes every estimation capacitance 1.12 times the fit, and marks this in ``layer_rc.tcl`` as
+``::layer_rc_capacitance_scale``. Setup is timed routed on the slow view, whose capacitance is the nominal
+extraction times 1.12, so the estimates before routing are compared on equal terms. Via resistance is the
+technology LEF's (20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1) and is not fitted. Metal1 carries no long
+net and keeps the kit's resistance and the LEF's area and edge capacitance of a minimum-width wire.
+
+Fitting your own RC
+~~~~~~~~~~~~~~~~~~~
+
+Once a block has a routed run with its views, you can fit the RC to its own extraction with one command::
+
+   make refit_rc DESIGN=<design> RUN_DIR=build/<run> RUN_COMMIT=<commit> RC_FIT=flow/<design>/layer_rc_fit.tcl
+
+The target writes the placement estimate of ``final.odb`` into ``refit_rc/`` of the run folder, then fits
+each layer's R and C by least squares on the relative error of every net of 200 um or more, from the
+lengths per layer in ``final.def`` and the totals in ``views/<top>_typ.spef``. The placement wire RC is
+scaled so that the estimate's median total R and C per net meet the extraction's. ``TECH_DIR`` must be the
+set-up that built the run, because that scaling starts from its ``layer_rc.tcl``. ``RUN_COMMIT`` names the
+commit of the layout in the file's head and is the current commit unless you give it. Without ``RC_FIT``
+the target writes over the defaults.
+
+The fit prints a table of each layer with the nets that have at least 80% of their wire on it, the median
+ratio of extracted over estimated total C and R, and the share within 10%, before and after the fit. The
+same figures go into the file's head. Take a fit when its layers carry enough nets to be trusted, then run
+``make tech`` and the flow again, and commit the file with the run that made it. A layer with under 2% of
+the wire keeps its starting value.
+
+Layer RC
+--------
+
+The defaults are the fit to route-1, the first routed run of this block (layout of commit 79d0dc6), on its
+3,961 nets of 200 um or more. The values are nominal, before the slow corner's scaling. The fit quality is
+the median of extracted over estimated total per net, with the share within 10%, on the nets with at least
+80% of their wire on the layer. It is given on route-1 and on measures-4, the layout of commit deb0845,
+which was built with this fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - R (ohm/um)
+     - C (fF/um)
+     - Nets on route-1
+     - Fit quality on route-1, C and R
+     - Nets on measures-4
+     - Fit quality on measures-4, C and R
+     - Run
+   * - Metal1
+     - 8.546
+     - 0.0688
+     - 0
+     - no wire, kept
+     - 0
+     - no wire
+     - kit R, LEF C
+   * - Metal2
+     - 0.436
+     - 0.1866
+     - 3
+     - 0.930 (67%), 1.000 (100%)
+     - 7
+     - 0.743 (0%), 1.001 (100%)
+     - route-1
+   * - Metal3
+     - 0.438
+     - 0.1794
+     - 217
+     - 0.991 (46%), 1.000 (100%)
+     - 210
+     - 0.944 (43%), 1.000 (100%)
+     - route-1
+   * - Metal4
+     - 0.439
+     - 0.1232
+     - 230
+     - 1.004 (40%), 1.000 (100%)
+     - 168
+     - 1.049 (46%), 1.000 (100%)
+     - route-1
+   * - Metal5
+     - 0.439
+     - 0.1559
+     - 833
+     - 1.070 (25%), 1.000 (100%)
+     - 768
+     - 1.010 (28%), 1.000 (100%)
+     - route-1
+
+.. list-table:: Wire RC of the placement estimate
+   :header-rows: 1
+
+   * - Direction
+     - R (ohm/um)
+     - C (fF/um)
+     - Extracted over estimated on measures-4, C and R
+     - Run
+   * - across
+     - 1.027
+     - 0.1684
+     - 0.957, 0.934
+     - route-1
+   * - upright
+     - 1.460
+     - 0.2103
+     - 0.957, 0.934
+     - route-1
+
+The extraction gives Metal2 to Metal5 the same resistance per um, which the fit meets on every net. The
+capacitance of a layer is within 10% on only a quarter to a half of its nets, because most of a long net's
+capacitance is coupling to its neighbours. The placement values are about twice the layer resistance, since
+Steiner trees are shorter than the routes and carry no via stacks. On measures-4 the placement estimate read
+4.5% above the extraction in C and 7% above in R, which errs on the safe side for slack.
+
+A refit from measures-4 (refit-1) moved Metal3 and Metal5 capacitance by 4.5% and 2.8% down, Metal4 by
+0.1%, the resistance by 0.2% at most and the placement values by 4 to 7% down. Metal2 moved by 19% on 7
+nets. The defaults were kept, since the refit did not reproduce them and the estimate errs on the safe side.
+
+The specification asks that estimated wire delay be within 10% of the extracted delay on 90% of the nets
+over 200 um, on every layer. The wire delay script gives these figures for the worst layer at global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - RC
+     - Worst layer within 10%
+   * - route-1
+     - commit 79d0dc6
+     - kit
+     - 15.8% (Metal4)
+   * - fit-1
+     - commit 79d0dc6
+     - fit
+     - 14.3% (Metal2)
+   * - corr
+     - commit e2b7300
+     - fit at the slow corner
+     - 25.4% (Metal3)
+   * - measures-4
+     - commit deb0845
+     - fit at the slow corner
+     - 24.3% (Metal3)
+
+On measures-4 the median ratio at global routing was 0.92 to 0.99 on every layer, and the miss is scatter
+between nets rather than a bias of the layer values. No per-layer constant is expected to reach the target
+on this block. The layer RC fit record and the wire delay correlation record give the details.
+
+Stage margins
+-------------
+
+Timing before routing is an estimate. At placement the clocks are ideal and every wire is a Steiner tree,
+and after the clock tree the wires are still estimated. The flow therefore adds an extra setup uncertainty
+at these stages, on top of the specification's 3% of the period, so that their slack is not more
+optimistic than the routed, extracted slack. The specification allows an optimism of at most 3% of the
+period on the 1,000 worst endpoints (0.291 ns on ``clk``).
+
+When the flow reads the constraints for a stage, it sets the variable named by
+``::flow(margin_variable)`` to that stage's margin, and the constraints add it to the setup uncertainty
+of every clock. The margin is in ns and the same on every clock, which leaves ``hclk`` with the larger share
+of its period. Hold uncertainty stays at 50 ps. The stages from detailed routing on set it to zero and sign-off
+never sets it, so you time them against the specification's uncertainty alone. Note that a margin on the clock
+uncertainty does not reach a path that a maximum delay times with ``-ignore_clock_latency``. On this block
+these are the crossings between ``clk`` and ``hclk`` and the reset ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Name
+     - Value (ns)
+     - Measured need on corr (ns)
+     - Measured need on measures-4 (ns)
+     - Basis
+     - Run
+   * - placement
+     - ``flow_place_margin``
+     - 0.40
+     - 0.29
+     - 1.07, or 0.49 without ``scan_out[12]``
+     - need on corr and a reserve of 0.11
+     - corr
+   * - after the clock tree
+     - ``flow_cts_margin``
+     - 0.20
+     - 0.08
+     - none (-0.01)
+     - need on corr and a reserve of 0.12
+     - corr
+
+Each need is measured on a routed run. The slack of the stage, with its margin, is compared with the routed
+slack of the slow view on the 1,000 worst routed endpoints, and the largest optimism of those timed by a
+clock is taken. On such an endpoint a larger margin lowers the optimism by the same amount, so the need is
+the margin in force plus that optimism less 0.291 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run
+     - Margin in force (ns)
+     - Largest optimism (ns)
+     - Need (ns)
+   * - placement
+     - corr
+     - 0.40
+     - 0.183
+     - 0.40 + 0.183 - 0.291 = 0.29
+   * - after the clock tree
+     - corr
+     - 0.20
+     - 0.172
+     - 0.20 + 0.172 - 0.291 = 0.08
+   * - placement
+     - measures-4
+     - 0.40
+     - 0.962 (``scan_out[12]``)
+     - 0.40 + 0.962 - 0.291 = 1.07
+   * - after the clock tree
+     - measures-4
+     - 0.20
+     - 0.083
+     - 0.20 + 0.083 - 0.291 = -0.01
+
+The values were set on corr, the flow of commit e2b7300, whose worst cases at both stages were the packer's
+queue slots (``u_packer.g_queue[*].slot_word[*]``) and the block buffer's clock gate enable. The reserve is
+for the spread between runs. The same flow on the same netlist moved the routed worst slack by 0.2 ns when
+only the estimation RC changed. A larger margin costs area and repair time before routing, and a smaller one
+has not been tried.
+
+On measures-4 every one of the 1,000 worst endpoints is timed by a clock, since each scan port is now timed
+against the clock of its own chain. After the clock tree every endpoint is within the limit, the worst by 0.208 ns.
+At placement four endpoints are over the limit. ``scan_out[12]`` is 0.962 ns optimistic, the block
+buffer's clock gate enable 0.384 ns and two DC predictor bits 0.316 and 0.308 ns. All four are moved by the
+clock tree, which placement takes as ideal. A placement margin of 1.07 ns would cover them, at a cost on
+every other path. The measures-4 record of the runs table and the slack correlation record give
+the figures.
+
+Hold before routing is estimated with the same slow-corner capacitance at the fast corner, where the
+extracted view reads 12% down, so hold looks somewhat better before routing than after. The ECO repairs hold
+on the extracted wires at both corners.
+
+.. list-table:: Slack figures of the runs named above
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Worst optimism at placement (ns)
+     - Worst optimism after the clock tree (ns)
+     - Routed setup slack (ns)
+   * - corr
+     - commit e2b7300
+     - 0.183 timed by a clock, 2.150 by a maximum delay
+     - 0.172 timed by a clock, 0.382 by a maximum delay
+     - +0.903 (flow, slow view)
+   * - measures-4
+     - commit deb0845
+     - 0.962, 4 endpoints over 0.291
+     - 0.083, none over
+     - +0.750 (flow, slow view)
+   * - signoff-3
+     - commit deb0845
+     - not measured
+     - not measured
+     - +1.144 (sign-off, slow corner)
+
+Margins by path class
+---------------------
+
+No path class has a margin of its own yet, so every path takes the stage margin above.
