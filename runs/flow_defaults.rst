@@ -19,7 +19,13 @@ and repeats the earlier ones, and sourcing both files gave::
    compare_margins: pje_place_margin 0.40 before and after
 
 The stages hash the content of the set-up, so the next run of the flow starts again from synthesis, with
-the same estimation RC and margins.
+the same estimation RC and margins. To see that, the flow of commit d3b4a03 and of this change, each from
+a clean export, ran through the clock tree stage (``make cts THREADS=4 BUILD=out``). ``1_synth.v``,
+``2_floorplan.def``, ``3_place.def`` and ``5_cts.def`` were equal byte for byte, and both read the margins
+as 0.40 ns from the floorplan to detailed placement and 0.20 ns at the clock tree::
+
+   flow: constraints constraints/func.sdc, cts margin 0.20 ns
+   flow: clk   WNS    0.446 ns  TNS      0.000 ns  failing endpoints 0  goal 0.000 met
 
 The checks of the set-up were seen to fail on bad block files. A margin of -0.1 ns, a file without
 ``flow_cts_margin``, a file that sets ``flow_routed_margin``, a fit line with an unknown option and a
