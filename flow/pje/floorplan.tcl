@@ -93,31 +93,25 @@ set south_row [expr {4 * $bank_width + [width_of $code_ram] + $west_channel + $e
 set row_width [expr {max($north_row, $south_row) + 5 * $site_width}]
 puts [format "floorplan: rows need %.2f um (north %.2f, south %.2f)" $row_width $north_row $south_row]
 
-# Size the core from the utilization target, with the die at the aspect ratio
-# The die is the core plus the margin on each side, so core width = aspect * core height + 2 * margin * (aspect - 1).
+# Take the outline fixed at RTL freeze
+# The die keeps this outline whatever the cell area does, so a change of cell area shows as a change of
+# utilization, reported against the target below, and never grows the die.
 set margin $::flow(core_margin)
-set aspect $::flow(aspect)
-set extra [expr {2 * $margin * ($aspect - 1)}]
-set needed [expr {$cell_area / $::flow(utilization) + $macro_area}]
-set core_height [expr {(-$extra + sqrt($extra * $extra + 4 * $aspect * $needed)) / (2 * $aspect)}]
-set core_width [expr {$aspect * $core_height + $extra}]
-puts [format "floorplan: %.0f um2 at %.0f%% needs a core of %.0f um2, %.2f x %.2f um at %.1f:1" \
-    $cell_area [expr {100 * $::flow(utilization)}] $needed $core_width $core_height $aspect]
+lassign $::flow(core_size) core_width core_height
 if {$core_width < $row_width} {
-    set core_width $row_width
-    set core_height [expr {($core_width - $extra) / $aspect}]
-    puts [format "floorplan: the rows bind the outline, core %.2f x %.2f um" $core_width $core_height]
+    error [format "floorplan: the macro rows need %.2f um and the fixed core is %.2f um wide" $row_width $core_width]
 }
-set core_width [snap_up $core_width $site_width]
-set core_height [snap_up $core_height $row_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, band %.2f um, starting utilization %.1f%%" \
-    $die_width $die_height $core_width $core_height [expr {$core_height - 2 * $bank_height}] [expr {100 * $utilization}]]
-if {$utilization < $::flow(utilization) - 0.005} {
-    puts [format "floorplan: utilization %.1f%% is below the %.0f%% target because the macro rows set the width" \
-        [expr {100 * $utilization}] [expr {100 * $::flow(utilization)}]]
+puts [format "floorplan: die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, band %.2f um" \
+    $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height \
+    [expr {$core_height - 2 * $bank_height}]]
+puts [format "floorplan: starting utilization %.1f%% on the fixed outline, target %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $::flow(utilization)}]]
+if {abs($utilization - $::flow(utilization)) > 0.005} {
+    puts [format "floorplan: the cell area of %.0f um2 moves utilization %+.1f points from the target; the outline stays" \
+        $cell_area [expr {100 * ($utilization - $::flow(utilization))}]]
 }
 
 initialize_floorplan -site $::flow(site) \

@@ -21,6 +21,8 @@ set ::flow(margin.cts) pje_cts_margin
 set ::flow(site) CoreSite
 set ::flow(utilization) 0.46
 set ::flow(aspect) 4.0
+# Core of the outline given at RTL freeze: 3868.56 x 967.68 um die, sized for 46% on the 4:1 aspect
+set ::flow(core_size) {3853.44 952.56}
 set ::flow(core_margin) 7.56
 set ::flow(macro_halo) 5.04
 set ::flow(signal_layers) {Metal2 Metal5}
