@@ -53,8 +53,12 @@ $(RUN_DIR)/final.png: $(RUN_DIR)/final.odb
 		|| { tail -20 $(RUN_DIR)/final_picture.log; exit 1; }
 	@echo "make: layout picture $@"
 
-# Timing models, one session for each corner
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+# Hand-off views: the finishing stage's netlists, abstract, parasitics and constraints, the GDS, and one
+# timing model for each corner, each written in a session of its own
+views: $(VIEW_DIR)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+
+$(VIEW_DIR)/$(TOP).gds: $(RUN_DIR)/final.gds
+	cp $< $@
 
 $(VIEW_DIR)/views.sha256: $(RUN_DIR)/final.odb FORCE
 	$(call input_hash,$(RUN_DIR)/final.def $(SDC) $(FLOW_LIB) flow/lib/finish.tcl $(BLOCK_SETUP) $(TECH_FILES))
@@ -64,3 +68,4 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/views.sha256
 	@VIEW_CORNER=$* $(PNR_RUN) flow/lib/finish.tcl > $(VIEW_DIR)/$*.log 2>&1 \
 		|| { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 	@grep -E "^flow: " $(VIEW_DIR)/$*.log
+
