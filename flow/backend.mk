@@ -8,7 +8,7 @@ MODE_SDC = $(sort $(wildcard $(dir $(SDC))*.sdc))
 
 export ROUTE_TIME_LIMIT PYTHON_EXE
 
-.PHONY: cts route eco finish views
+.PHONY: cts route eco finish views check_views
 
 # Clock trees, timing repair and legalization
 cts: $(RUN_DIR)/5_cts.odb
@@ -69,3 +69,11 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/views.sha256
 		|| { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 	@grep -E "^flow: " $(VIEW_DIR)/$*.log
 
+# The views against the block: abstract pins and obstructions against the layout, and each timing model
+# against flat timing of the routed block at its corner
+check_views: views
+	status=0; \
+	$(PYTHON_EXE) scripts/check_views.py $(RUN_DIR) || status=1; \
+	$(PNR_RUN) scripts/check_views.tcl || status=1; \
+	echo "make: check_views status $$status"; \
+	exit $$status
