@@ -79,9 +79,11 @@ if {$violations} {
 save_stage final
 
 # Write the netlist and the abstract
+# The abstract blocks each layer that the block uses over the whole outline. By default it would only grow the
+# block's own shapes, which leaves 4 to 62% of Metal1 to Metal5 open to the chip's router.
 write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] [file join $views $top.v]
 write_verilog -include_pwr_gnd -remove_cells [get_lib_cells sg13g2_fill_*] [file join $views ${top}_power.v]
-write_abstract_lef [file join $views $top.lef]
+write_abstract_lef -bloat_occupied_layers [file join $views $top.lef]
 
 # Extract the wires with the kit's rules
 # The kit's reference rules are nominal and give the typical view. Its max and min rule sets lie 10 to 15%
