@@ -3,32 +3,95 @@ Integration notes
 
 IGNIMBRITE-PJE is a hard block of the printer SoC. It sits between the DCT and quantizer stage to the
 north and the bus matrix and DMA to the south. You connect two streams, one AHB-Lite slave port, two
-clocks with their resets, the scan ports and the supplies.
+clocks with their resets, the scan ports and the supplies. The figures below come from run views-1, a build
+from a clean checkout of commit fd22049, unless another run is named.
+
+Outline
+-------
+
+The block is a rectangle of 3868.56 um by 967.68 um (3.744 mm2) with its origin at the lower left corner.
+Its cells stand in a core 7.56 um inside the outline on every side. It routes signals on Metal2 to Metal5,
+has Metal1 rails under its rows and carries its supply pins on TopMetal1. The abstract blocks Metal1 to
+TopMetal1 over the whole outline, and TopMetal2 is left to the chip.
+
+Pins
+----
+
+Every signal pin is a 0.20 um by 0.72 um shape on the outline, on Metal2 or Metal4. Pin centres lie on a
+0.48 um grid from the block's origin and stand one track apart, so place the block at a multiple of
+0.48 um in x to keep them on your Metal2 and Metal4 tracks. The short edges carry no pins.
+
+====== ======================= ========================================================== ===== ================
+Edge   Pin centres in x (um)   Ports                                                      Pins  Metal2, Metal4
+====== ======================= ========================================================== ===== ================
+North  1707.84 to 1740.48      ``s_axis_*``, ``clk``, ``rst_n``                              69  41, 28
+South  1678.56 to 1730.40      ``m_axis_*``, ``scan_in``, ``scan_out``, ``scan_en``,        109  58, 51
+                               ``scan_mode``
+South  2147.52 to 2189.28      ``ahb_*``, ``hclk``, ``hresetn``                              88  47, 41
+East   none
+West   none
+====== ======================= ========================================================== ===== ================
+
+The exact position of each pin is in the abstract, which ``make check_views`` holds to the routed layout.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's TopMetal1 straps. Each strap is 2.2 um wide and runs vertically from
+y = 7.34 um to y = 960.34 um. The SRAMs' array and periphery supplies are joined to ``VDD`` and ``VSS``
+inside the block.
+
+====== ========================================== =======
+Pin    Straps, left edge in x (um)                Count
+====== ========================================== =======
+VDD    20.18 + 75.6 k, k = 0 to 50                51
+       1627.42, from y = 7.34 um to 208.53 um     1
+VSS    57.98 + 75.6 k, k = 0 to 50                51
+====== ========================================== =======
+
+Connect the block from your TopMetal2 grid, with horizontal TopMetal2 straps across the block and
+TopVia2 arrays where they cross the TopMetal1 straps. The block has no TopMetal2 shape of its own.
+
+The static drop inside the block is 0.050% on ``VDD`` and 0.052% on ``VSS`` (sign-off run signoff-3), at
+the workload's 14.55 mW at the typical corner, with the supplies ideal at the TopMetal1 pins. The static
+drop limit is 3% on each rail, so the block takes 1.7% of that budget and leaves 2.95% of the supply for
+your grid, bumps and package up to its TopMetal1 pins.
 
 Clocks and resets
 -----------------
 
-.. list-table::
-   :header-rows: 1
+The two clocks are asynchronous to each other. The minimum pulse widths and periods are those of the slow
+model, so they hold at every corner.
 
-   * - Port
-     - Frequency
-     - Notes
-   * - ``clk``
-     - 103 MHz
-     - core clock, the streams are timed on it
-   * - ``hclk``
-     - 80 MHz
-     - AHB clock, asynchronous to ``clk``
-   * - ``rst_n``
-     - 
-     - asynchronous assertion, at least 4 ``hclk`` cycles with both clocks running
-   * - ``hresetn``
-     - 
-     - asynchronous assertion, at least 4 ``hclk`` cycles with both clocks running
+=========== ========== ================================ ================ ==============
+Port        Frequency  Least high and low pulse (ns)    Model's minimum  Use
+                                                        period (ns)
+=========== ========== ================================ ================ ==============
+``clk``     103 MHz    0.651, 0.490                     8.958            core, streams
+``hclk``    80 MHz     0.277, 0.354                     6.320            AHB slave
+=========== ========== ================================ ================ ==============
 
-The block synchronizes the release of each reset itself. You may reset either domain alone. The
-interface document gives the outcome of each reset in every cycle of an AHB transfer.
+``rst_n`` resets the core and ``hresetn`` the AHB protocol logic. Both are active low, assert
+asynchronously and are released through synchronizers in their own domain. Each must stay asserted for
+at least 4 ``hclk`` cycles (50 ns) while both clocks run. You may reset either domain alone. The outcome
+of each reset in every cycle of an AHB transfer is given in IGNIMBRITE-PJE interface, section Resets.
+
+The block bounds the assertion of ``rst_n`` to one ``clk`` period and of ``hresetn`` to one ``hclk``
+period, from its port to the last register and without clock latency. Inside the block that path takes,
+with the recovery check and an ``sg13g2_buf_4`` driving the port, 1.155 ns from ``rst_n`` and 0.431 ns from
+``hresetn`` at the slow corner.
+
+Each clock's insertion delay inside the block, from the port to the register clock pins, is given by the
+models as a clock tree path. Balance your tree to it.
+
+====== ================= ================= =================
+Clock  Slow (ns)         Typical (ns)      Fast (ns)
+====== ================= ================= =================
+clk    1.39 to 1.66      0.89 to 1.09      0.60 to 0.75
+hclk   0.73 to 0.76      0.47 to 0.50      0.32 to 0.35
+====== ================= ================= =================
+
+These are the models' values at an ideal input slew and without derates.
 
 Port timing
 -----------
@@ -36,55 +99,86 @@ Port timing
 Each budget applies to both directions of a handshake and counts from the mean clock arrival at the
 block's port registers. Inputs are timed with an ``sg13g2_buf_4`` driver and outputs with 20 fF.
 
-.. list-table::
-   :header-rows: 1
+======================== ======== ========= ===============================
+Interface                Edge     Clock     Budget outside the block
+======================== ======== ========= ===============================
+coefficients in          north    ``clk``   3.4 ns in and out
+bitstream out            south    ``clk``   3.9 ns in and out
+AHB-Lite slave           south    ``hclk``  6.3 ns in and out
+scan                     south    chain's   40% of the shift period (16 ns)
+======================== ======== ========= ===============================
 
-   * - Interface
-     - Edge
-     - Clock
-     - Budget outside the block
-   * - coefficients in, ``s_axis_*``
-     - north
-     - ``clk``
-     - 3.4 ns in and out
-   * - bitstream out, ``m_axis_*``
-     - south
-     - ``clk``
-     - 3.9 ns in and out
-   * - AHB-Lite slave, ``ahb_*``
-     - south
-     - ``hclk``
-     - 6.3 ns in and out
-   * - scan, ``scan_*``
-     - south
-     -
-     - shift mode only, 25 MHz
+Scan and test ports
+-------------------
 
-The short edges carry no signal pins. The block routes signals on Metal1 to Metal5 and its grid on
-Metal5 and TopMetal1. TopMetal2 is left to the chip, which reaches the block's TopMetal1 supply
-straps from it.
+In functional mode you tie ``scan_en`` and ``scan_mode`` low. In shift mode both are high and both clocks
+run in phase at 25 MHz. ``scan_mode`` then hands the reset ports straight to the registers, past their
+synchronizers, so hold both resets released while you shift. Every flop is on one of 16 chains, and no
+chain mixes clocks, so no lockup latch is needed.
 
-Firmware sequence
------------------
+========== ====== ==================================== ==========
+Chains     Clock  Ports                                Flops
+========== ====== ==================================== ==========
+0 to 13    clk    ``scan_in[i]``, ``scan_out[i]``      417 each
+14         clk    ``scan_in[14]``, ``scan_out[14]``    405
+15         hclk   ``scan_in[15]``, ``scan_out[15]``    217
+========== ====== ==================================== ==========
 
-The block raises no interrupt. Firmware polls ``STATUS``.
-
-1. Write ``CTRL.LOAD`` if an image was loaded before, and let the DCT stage send the image. Wait for
-   ``STATUS.LOADED``.
-2. Write the script entries and ``SCRIPT_LEN``, then ``CTRL.START``.
-3. For each pass, wait for ``STATUS.WAITING`` (or ``STATUS.DONE`` after the last one).
-4. After a counting pass, read the histogram words that the scan uses, build the code tables, write
-   them, and write ``CTRL.CONTINUE``. After an encode pass, write ``CTRL.CONTINUE`` once the DMA can
-   take the next scan.
-5. Write the JPEG headers, the tables of each scan (DHT) and each scan header (SOS) into the file
-   around the scan data that the DMA collects from the output stream.
-
-The tables of a scan must be loaded before its encode pass starts, because writes during a pass are
-ignored. After ``rst_n`` the AC tables must be loaded again.
+Your test pads, pad buffers and top-level wiring may take 16 ns on each side of a chain. The chain order
+of a run is written to ``3_place.chains`` in its build folder.
 
 Hand-off views
 --------------
 
-``make`` builds the block's views under ``build/pje/``: GDS, LEF abstract, Liberty timing models for
-the slow, typical and fast corners, the netlist, SPEF and the constraints by mode. The runs record
-says which of them has been built and checked so far.
+``make views`` builds every view into the ``views`` folder of the run, and ``make check_views`` checks
+them against the block.
+
+============================================ =======================================================
+File                                         Content
+============================================ =======================================================
+``pje_top.gds``                              layout, cells and SRAMs merged
+``pje_top.lef``                              abstract
+``pje_top.v``, ``pje_top_power.v``           routed netlist, without and with supply connections
+``pje_top_slow.lib``, ``_typ``, ``_fast``    timing model of each corner
+``pje_top_slow.spef``, ``_typ``, ``_fast``   parasitics of each corner
+``pje_top_func.sdc``, ``pje_top_shift.sdc``  constraints of each mode, as timed on the layout
+``pje_top_model_*.sdc``                      constraints from which each model was written
+============================================ =======================================================
+
+Timing models
+-------------
+
+============ ======== ============= ================================================
+Model        Supply   Temperature   Parasitics
+============ ======== ============= ================================================
+slow         1.08 V   125 C         typical extraction, capacitance 12% up
+typ          1.20 V   25 C          extracted with the kit's nominal rules
+fast         1.32 V   -40 C         typical extraction, capacitance 12% down
+============ ======== ============= ================================================
+
+Time the block's instance with propagated clocks and with 5% early and late derates on cell and net delays,
+as the block's own sign-off does. Under those conditions the setup, hold and clock-to-output of one port of
+every interface agreed with flat timing of the routed block within 5% or 50 ps at all three corners, the
+closest 44.5 ps inside that limit (run views-1). Without the derates the models' clock-to-output is about
+5% off at the slow corner (late values short, early values long). With ideal clocks the insertion delay
+above is left out entirely.
+
+The models leave out the following:
+
+* Clock uncertainty. The block was signed off with 0.292 ns (``clk``) and 0.375 ns (``hclk``) for setup and
+  0.05 ns for hold, and your constraints must set your own.
+* Shift mode. The models are written in functional mode, so ``scan_en`` and ``scan_mode`` have no arcs.
+  Time shift mode flat, with the netlist, the SPEF of each corner and ``pje_top_shift.sdc``.
+* ``ahb_htrans[0]`` and ``ahb_hwdata[31:24]``, which no register reads and which have no arcs.
+* The resets' assertion bound. A Liberty arc cannot hold a bound without clock latency, so the models give
+  ``rst_n`` and ``hresetn`` as recovery against each clock, with the insertion delay counted. Under a
+  set_max_delay with -ignore_clock_latency they read that delay short (0.74 to 1.49 ns at the slow corner).
+  Bound the reset inside the block with the figures under Clocks and resets instead.
+* Supply drop. Each model is timed at its corner's nominal supply.
+
+Placement halos
+---------------
+
+The block keeps its own cells 7.56 um inside its outline, and 5.04 um away from each of its SRAMs. Give the
+block a halo of 7.56 um on every side in your floorplan, so that your cells keep off its pin windows and
+your rails and grid can end clear of its edge.
