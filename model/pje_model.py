@@ -420,6 +420,163 @@ def run_pass(blocks, scan, dc_tables=None, ac_tables=None):
                       code_errors=coder.code_errors)
 
 
+# Counting pass length
+#
+# Nothing stalls a counting pass, so its length follows from the image and the entry alone. The
+# loop below steps the read pipeline, the three-half queue, the block register, the classifier and
+# the EOB run once per clk cycle, as the specification's section on pass lengths describes them.
+
+COUNT_END_EDGES = 3
+
+
+def block_flags(coefs, scan):
+    """Newly nonzero and history flags, counts of positions without history, and the tail bits."""
+    sig = 0
+    hist = 0
+    if not scan.is_dc:
+        for k in range(scan.ss, scan.se + 1):
+            magnitude = abs(coefs[k]) >> scan.al
+            if magnitude > 1 and scan.is_refine:
+                hist |= 1 << k
+            elif magnitude:
+                sig |= 1 << k
+    count = [0] * 64
+    total = [0, 0]
+    for window in range(2):
+        plain = 0
+        for i in range(32):
+            count[32 * window + i] = plain
+            plain += not hist >> (32 * window + i) & 1
+        total[window] = plain
+    tail = bin(hist >> sig.bit_length()).count("1")
+    return sig, hist, count, total, tail
+
+
+def classify_step(flags, scan, window, fresh, pending, run_base, block_fresh):
+    """One classifier cycle on a block: (symbol, finish, window, fresh, pending, run_base)."""
+    sig, hist, count, total, _ = flags
+    refine = scan.is_refine
+    window_sig = sig >> (32 * window) & 0xFFFFFFFF
+    window_hist = hist >> (32 * window) & 0xFFFFFFFF
+    window_total = total[window] if refine else 32
+    pending_now = window_sig if fresh else pending
+
+    # Find candidates: newly nonzero coefficients, and ZRLs due ahead of a later one
+    counts = [count[32 * window + i] if refine else i for i in range(32)]
+    zrl_due = 0
+    zrl_allowed = 0
+    for i in range(32):
+        if 16 <= counts[i] - run_base <= 63:
+            zrl_due |= 1 << i
+        if refine and (window_sig | window_hist) >> i & 1 and sig >> (32 * window + i):
+            zrl_allowed |= 1 << i
+    candidate = pending_now | (zrl_allowed & zrl_due)
+
+    # Take the first candidate and judge whether the window holds more
+    symbol = candidate != 0
+    more = False
+    pending_next = pending_now
+    run_base_next = run_base
+    if symbol:
+        onehot = candidate & -candidate
+        pick = onehot.bit_length() - 1
+        above = 0xFFFFFFFF & ~((onehot << 1) - 1)
+        room = counts[pick] + 17 <= window_total
+        zrl = bool(zrl_due & onehot)
+        more = zrl or bool(pending_now & ~onehot) or (bool(zrl_allowed & above) and room)
+        if zrl:
+            run_base_next = run_base + 16
+        else:
+            pending_next = pending_now & ~onehot
+            run_base_next = counts[pick] + 1
+
+    # Move to window 1, or finish the block
+    finish = False
+    if not more:
+        if window == 0 and scan.se >= 32 and sig >> 32:
+            next_base = run_base_next - window_total if symbol else run_base - window_total
+            return symbol, False, 1, True, pending_next, next_base
+        finish = not refine or not block_fresh
+    return symbol, finish, window, False, pending_next, run_base_next
+
+
+def counting_pass_cycles(blocks, scan):
+    """Edges from edge 0 of a counting pass to the edge at which its last count is written."""
+    order = scan_blocks(scan)
+    flags = [block_flags(blocks[block], scan) for block in order]
+    halves_per_block = 1 if scan.is_dc else 2
+    halves = [n for n in range(len(order)) for _ in range(halves_per_block)]
+
+    issued = 0
+    access = None
+    read = None
+    read_advance = True
+    queue = []
+    arrived = False
+    current = None
+    block_fresh = False
+    window, fresh, pending, run_base = 0, True, 0, scan.ss
+    ending = False
+    eob_run = 0
+    fill = 0
+    flush_due = False
+    edge = 0
+    while True:
+        # Classifier cycle, in the order of its priorities
+        finish = False
+        take_eob = False
+        end = False
+        if flush_due or (ending and eob_run):
+            take_eob = True
+        elif ending:
+            end = True
+        elif current is not None and scan.is_dc:
+            finish = True
+        elif current is not None:
+            step = classify_step(flags[current], scan, window, fresh, pending, run_base, block_fresh)
+            if step[0] and eob_run:
+                take_eob = True
+            else:
+                finish = step[1]
+                window, fresh, pending, run_base = step[2:]
+
+        # Count the EOB run and judge an early flush
+        if take_eob:
+            eob_run, fill, flush_due = 0, 0, False
+        elif finish and not scan.is_dc and not flags[current][0] >> scan.se & 1:
+            fill_added = fill + flags[current][4]
+            flush_due = eob_run == EOB_RUN_MAX - 1 or (scan.is_refine and fill_added > CORR_FLUSH_ABOVE)
+            eob_run += 1
+            if scan.is_refine:
+                fill = fill_added
+
+        # Load the next block once both halves wait, the first for a cycle at least
+        waiting = len(queue) - arrived
+        load = waiting >= 1 and len(queue) >= halves_per_block and (current is None or finish)
+        arrive = read_advance and read is not None
+        edge += 1
+        if end:
+            return edge + COUNT_END_EDGES
+        if finish:
+            ending = current == len(order) - 1
+            window, fresh, run_base = 0, True, scan.ss
+            current = None
+        if load:
+            current = queue[0]
+            queue = queue[halves_per_block:]
+        block_fresh = load
+        if arrive:
+            queue.append(read)
+        arrived = arrive
+
+        # Move the reads on, and hold them while the queue is full
+        if read_advance:
+            read = access
+            access = halves[issued] if issued < len(halves) else None
+            issued = min(issued + 1, len(halves))
+        read_advance = edge == 1 or len(queue) < 3
+
+
 def count_pass(blocks, scan):
     return run_pass(blocks, scan)
 
@@ -552,6 +709,7 @@ class ScanResult:
     encode: PassResult
     dc_tables: list
     ac_tables: list
+    count_cycles: int = 0
 
     @property
     def histogram_words(self):
@@ -582,7 +740,7 @@ def run_script(blocks, script):
         encode = encode_pass(blocks, scan, dc_tables, ac_tables)
         if encode.symbols != count.symbols:
             raise AssertionError("passes disagree on the symbol count")
-        results.append(ScanResult(scan, count, encode, dc_tables, ac_tables))
+        results.append(ScanResult(scan, count, encode, dc_tables, ac_tables, counting_pass_cycles(blocks, scan)))
     return results
 
 
@@ -634,6 +792,9 @@ def write_hex(path, values, digits, header, comments=()):
             handle.write(f"{value:0{digits}x}\n")
 
 
+META_STRIDE = 5
+
+
 def write_results(directory, results, header):
     meta = [len(results)]
     hist = []
@@ -643,7 +804,7 @@ def write_results(directory, results, header):
     for result in results:
         first = result.encode.first_position
         meta += [len(result.encode.data), len(result.encode.blocks), result.count.symbols,
-                 NO_POSITION if first < 0 else first]
+                 NO_POSITION if first < 0 else first, result.count_cycles]
         hist += result.histogram_words
         for table in result.dc_tables:
             dc_words += [table_entry(*entry) for entry in table] + [0] * (16 - DC_TABLE_ENTRIES)
@@ -652,8 +813,8 @@ def write_results(directory, results, header):
         scan_bytes += list(result.encode.data)
 
     write_hex(f"{directory}/meta.hex", meta, 8, header,
-              ["line 0: scans; then 4 lines per scan: encode bytes, blocks, symbols counted,"
-               " first-symbol position of the first block (0000ffff when it has none)"])
+              ["line 0: scans; then 5 lines per scan: encode bytes, blocks, symbols counted,"
+               " first-symbol position of the first block (0000ffff when it has none), counting pass cycles"])
     write_hex(f"{directory}/hist.hex", hist, 8, header)
     write_hex(f"{directory}/dc_tables.hex", dc_words, 8, header)
     write_hex(f"{directory}/ac_tables.hex", ac_words, 8, header)
@@ -668,12 +829,12 @@ def summary_lines(results):
         lines.append(f"{index:4d}  {result.scan.describe():<30} {len(encode.blocks):6d} {result.count.symbols:7d}"
                      f" {len(encode.data):6d} {encode.forced_flushes:7d} {encode.longest_run:5d}"
                      f" {encode.most_bits_held:5d} {encode.first_position:5d}"
-                     f" {result.cycles(False):6d} {result.cycles(True):6d}")
+                     f" {result.count_cycles:6d} {result.cycles(True):6d}")
     total_symbols = sum(result.count.symbols for result in results)
-    count_cycles = sum(result.cycles(False) for result in results)
+    count_cycles = sum(result.count_cycles for result in results)
     encode_cycles = sum(result.cycles(True) for result in results)
     lines.append(f"total symbols {total_symbols}, bytes {sum(len(r.encode.data) for r in results)}")
-    lines.append(f"estimated cycles: counting {count_cycles}, encode {encode_cycles},"
+    lines.append(f"cycles: counting {count_cycles}, encode {encode_cycles} (estimated),"
                  f" both {count_cycles + encode_cycles}")
     return lines
 

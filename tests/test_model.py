@@ -182,6 +182,34 @@ def test_input_saturation():
     assert saturated and blocks[0][:4] == [-1024, 1023, -1023, 1023] and blocks[1][0] == 1023
 
 
+def test_counting_pass_cycles():
+    # A DC pass takes a cycle a block, and an empty AC pass two, with 9 edges of start and end
+    empty = [[0] * 64 for _ in range(model.BLOCKS)]
+    assert model.counting_pass_cycles(empty, model.Scan(7, 0, 0, 0, 0)) == 489
+    assert model.counting_pass_cycles(empty, model.Scan(2, 0, 0, 1, 0)) == 89
+    assert model.counting_pass_cycles(empty, AC_FIRST) == 609
+
+    # The EOB run of a refinement scan goes out at the end, one cycle
+    assert model.counting_pass_cycles(empty, AC_REFINE) == 610
+
+
+def test_counting_pass_window_cycles():
+    history = {k: 2 + k % 2 for k in range(10, 24)}
+
+    # Window 0 ends short of room for a ZRL after position 3, so window 1 follows at once
+    image = [[0] * 64 for _ in range(model.BLOCKS)]
+    image[0] = block({3: 1, 40: 1, **history})
+    assert model.counting_pass_cycles(image, AC_REFINE) == 611
+
+    # History at 8 and a newly nonzero coefficient in window 1 keep window 0 open for a cycle
+    image[0] = block({2: 1, 8: 2, 40: -1})
+    assert model.counting_pass_cycles(image, AC_REFINE) == 613
+
+    # A block of one window with a symbol costs no more than its reads
+    image[0] = block({2: 1})
+    assert model.counting_pass_cycles(image, AC_REFINE) == 610
+
+
 def main():
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
     passed = failed = 0
