@@ -158,6 +158,49 @@ cycle and 1,520 AC blocks at two, 4,000 read cycles, and both passes take 8,000.
 of correction bits (32 bits a cycle, at most 33 cycles for a full buffer of up to 1,030 bits) and
 the start and drain of each pass. The workload run of the testbench measures the total.
 
+Pass length
+~~~~~~~~~~~
+
+Nothing stalls a counting pass, so its length in ``clk`` cycles is fixed by the image and the
+script entry. Reads run at one half a cycle from edge 0, and the halves enter a queue of three in
+the block buffer from edge 3. Reads stop while the queue holds three halves. A block enters the
+block register when its halves are queued, the first of them for at least one edge, and the
+classifier finishes the block before it in the same cycle or has none. The classifier spends its
+cycles on a block as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Cycles
+   * - a block of a DC scan
+     - 1
+   * - a symbol of an AC scan (run and size, ZRL, or the EOBn that goes ahead of the block's first
+       symbol)
+     - 1 each
+   * - a cycle that finds no symbol in the window and leaves it
+     - 1
+   * - in a refinement scan, the least a block takes
+     - 2
+   * - an EOB run sent early (32,767 blocks, or more than 937 correction bits)
+     - 1, ahead of the next block
+   * - the EOB run at the end of the pass, then the end marker
+     - 1 each
+
+Window 1 is examined only when it holds a newly nonzero coefficient of the band. After a symbol the
+classifier stays in its window for another cycle after a ZRL, while a newly nonzero coefficient is
+left there, and in a refinement scan while a later position of the window has history or is newly
+nonzero, a newly nonzero coefficient follows it in the block, and the window's number of positions
+without history is at least 17 above the symbol's own count of them. Such a cycle that finds no ZRL
+due costs 1 as above. The last count is written 3 edges after the end marker, and that edge ends the
+pass. An image of zeros therefore takes 489 cycles in a DC scan of all three components, 609 in a Y
+AC first scan and 610 in a Y AC refinement scan. The reference model computes the length cycle by
+cycle, and the testbench requires ``BUSY_CYCLES`` to grow by exactly that over every counting pass.
+
+An encode pass adds the correction-bit tokens of refinement scans and the packer's output, and
+without back-pressure its length is fixed too, but its rule is not given here. The testbench
+bounds it by the edge of the last beat.
+
 Memories
 --------
 
@@ -188,6 +231,13 @@ Memories
 The macros take 2.249 mm2. Their signal pins sit on one long edge on Metal2, and their obstructions
 cover Metal1 to Metal4.
 
+A single-port SRAM that is enabled (``A_MEN`` high) either reads or writes, so ``A_REN`` is the
+inverse of ``A_WEN``, and both are low while it is idle. During an image load each accepted beat
+enables the one bank that it is written to, with ``A_WEN`` high and ``A_REN`` low, and leaves the
+other seven idle. A bank being loaded is never read. During a pass the banks of the band read at
+every read advance, and no bank writes. The code-table SRAM follows the same rule for table writes
+and reads.
+
 The bank read sets the period. The period of 9.708 ns less 0.292 ns of uncertainty, 7.89 ns of access
 and 0.3 ns of scan-flop setup leaves 1.23 ns for the wire from ``A_DOUT`` and the clock skew between
 the SRAM's ``A_CLK`` and its read register. The read register is therefore placed beside each bank's
@@ -208,6 +258,13 @@ The minimum reset length is 4 ``hclk`` cycles. The longest chain that a reset mu
 three-stage release of ``rst_n`` into ``hclk``, which needs 3 ``hclk`` edges, and the two-stage
 release in each domain needs 2 edges of its own clock. Four ``hclk`` cycles (50 ns) cover all of them
 and 5 ``clk`` cycles.
+
+In functional mode both clocks must run during a reset, as the interface document requires, because
+the reset windows of the AHB side are counted in ``hclk`` edges. Every register that a reset clears
+is cleared asynchronously, and the synchronizers only delay the release. In test mode
+(``scan_mode`` high) the synchronizers pass both reset pins straight through, so a reset of 50 ns
+with both clocks stopped clears the block and releases it without a clock edge. The write queue is
+then empty at the first capture edge, so no write held before the reset is performed.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns. Chains never mix
 domains, so no lockup latch is needed. ``scan_mode`` bypasses the reset synchronizers. Clock gates
