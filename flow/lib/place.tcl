@@ -29,6 +29,9 @@ global_placement {*}$options
 # Stitch the scan chains by location
 stitch_scan_chains [file join $::flow(run) 3_place.chains]
 
+# Build the reset trees
+build_reset_trees
+
 # Put a buffer between every switching port and the logic
 buffer_ports -inputs -outputs
 
@@ -37,6 +40,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(cap_margin)
 global_connect
+
 report_net_fanout $::flow(scan_enable)
 
 # Report and check

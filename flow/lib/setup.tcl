@@ -16,6 +16,7 @@ set ::flow(failures) {}
 
 source $flow_lib/report.tcl
 source $flow_lib/scan.tcl
+source $flow_lib/plan.tcl
 source $::flow(block_dir)/setup.tcl
 
 # Apply a trial's settings over the block's
@@ -100,6 +101,13 @@ proc read_constraints {stage} {
     }
 
     source $::flow(tech)/layer_rc.tcl
+
+    # Clock the gates ahead while the clocks are ideal, and take that back once the tree is built
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        drop_planned_arrivals
+    } else {
+        plan_gate_arrivals
+    }
 }
 
 # Look up the extra setup uncertainty of a stage

@@ -12,10 +12,10 @@ set ::flow(supply_nets) {VDD VSS}
 
 # Stage margins
 set ::flow(margin_variable) pje_stage_margin
-set ::flow(margin.floorplan) pje_place_margin
-set ::flow(margin.place) pje_place_margin
-set ::flow(margin.detail_place) pje_place_margin
-set ::flow(margin.cts) pje_cts_margin
+set ::flow(margin.floorplan) flow_place_margin
+set ::flow(margin.place) flow_place_margin
+set ::flow(margin.detail_place) flow_place_margin
+set ::flow(margin.cts) flow_cts_margin
 
 # Floorplan
 set ::flow(site) CoreSite
@@ -55,6 +55,22 @@ set ::flow(goals.floorplan) {}
 set ::flow(goals.place) {clk -0.485 hclk -0.625}
 set ::flow(goals.detail_place) {clk -0.485 hclk -0.625}
 set ::flow(max_fanout) 8
+
+# Clock and reset plans
+# The gate leads are the medians of the 84 gates of the routed block of commit deb0845, by the levels of
+# their subtrees: 0.39 ns for one level (8 sinks), 0.60 ns for two (21 to 62) and 0.66 ns for three (69 to
+# 134). The tree buffers' load limits give about 0.3 ns of slew at the slow corner. Wire load is the star
+# length to the pins, of which a Steiner tree takes about 0.6, at 0.21 fF/um.
+set ::flow(clock_gate_pattern) {sg13g2_*lgcp*}
+set ::flow(clock_gate_pin) CLK
+set ::flow(gate_lead) {0.39 0.60 0.66}
+set ::flow(reset_pin) RESET_B
+set ::flow(buffer_pattern) {sg13g2_buf_*}
+set ::flow(tree_input) A
+set ::flow(tree_output) X
+set ::flow(tree_pin_ff) 4.8
+set ::flow(tree_wire_ff_per_um) 0.13
+set ::flow(tree_buffers) {sg13g2_buf_1 45 sg13g2_buf_2 90 sg13g2_buf_4 200 sg13g2_buf_8 400 sg13g2_buf_16 800}
 
 # Global route estimate
 # Metal2 carries most pin access, so it keeps the least capacity for through wires.

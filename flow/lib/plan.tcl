@@ -1,0 +1,203 @@
+# Clock and reset plans
+
+# Give each clock gate the clock arrival that the tree will give it
+# With ideal clocks every clock pin reads the same arrival, but the tree builder clocks a gate ahead of its
+# registers by the gate's own delay and the levels of its subtree, which tightens the enable's setup check.
+# The lead comes from ::flow(gate_lead), a list of leads for subtrees of one, two and three or more levels at
+# the leaf fanout, measured on a routed block.
+proc plan_gate_arrivals {} {
+    set ::flow(planned_pins) {}
+    if {![info exists ::flow(gate_lead)] || [info exists ::clock_tree_built] && $::clock_tree_built} {
+        return
+    }
+    set fanout $::flow(max_fanout)
+    set count 0
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ $::flow(clock_gate_pattern)"] {
+        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == $::flow(clock_gate_pin)"]
+        set output [get_pins -of_objects $gate -filter "direction == output"]
+        set sinks [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+        if {![llength $clock_pin] || $sinks == 0} continue
+        set levels 1
+        for {set reach $fanout} {$reach < $sinks} {set reach [expr {$reach * $fanout}]} {
+            incr levels
+        }
+        set lead [lindex $::flow(gate_lead) [expr {min($levels, [llength $::flow(gate_lead)]) - 1}]]
+        # The gate's output is set back to the ideal arrival, since its registers would take the lead too
+        set_clock_latency [expr {-$lead}] $clock_pin
+        set_clock_latency 0.0 $output
+        lappend ::flow(planned_pins) $clock_pin $output
+        incr count
+    }
+    puts "flow: $count clock gates clocked ahead of their registers by the planned lead"
+}
+
+# Drop the planned arrivals once the tree gives the real ones
+proc drop_planned_arrivals {} {
+    if {[info exists ::flow(planned_pins)] && [llength $::flow(planned_pins)]} {
+        unset_clock_latency $::flow(planned_pins)
+        puts "flow: planned arrivals dropped on [llength $::flow(planned_pins)] clock gates"
+        set ::flow(planned_pins) {}
+    }
+}
+
+# Build a buffer tree on each reset net by location
+# Each net whose driver is logic and that reaches, through buffers, more asynchronous reset pins than the
+# fanout limit gets a tree built once, in clusters of at most the fanout limit by recursive halving, with each
+# level's buffer sized from its load. Placement's buffers on those nets are taken out first. Repair then
+# leaves the trees alone, since its own rebuffering strung chains of the smallest buffer along them.
+proc build_reset_trees {} {
+    set block [flow_block]
+    set roots {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set master [[$driver getInst] getMaster]
+        if {[string match $::flow(tie_pattern) [$master getName]] || [string match $::flow(buffer_pattern) [$master getName]]} continue
+        if {[count_reset_pins $net] > $::flow(max_fanout)} {
+            lappend roots $net
+        }
+    }
+    set ::flow(reset_tree_nets) {}
+    foreach net $roots {
+        set sinks [collapse_buffers $net $net]
+        build_tree $net $sinks
+    }
+    foreach name $::flow(reset_tree_nets) {
+        set_dont_touch [get_nets $name]
+    }
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Count the reset pins that a net reaches through buffers
+proc count_reset_pins {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq $::flow(reset_pin)} {
+            incr count
+        } elseif {[string match $::flow(buffer_pattern) [[$inst getMaster] getName]]} {
+            incr count [count_reset_pins [[$inst findITerm $::flow(tree_output)] getNet]]
+        }
+    }
+    return $count
+}
+
+# Take out the buffers on a reset net, return its reset pins, and move its other loads onto the root net
+proc collapse_buffers {net root} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq $::flow(reset_pin)} {
+            lappend sinks $iterm
+        } elseif {[string match $::flow(buffer_pattern) [[$inst getMaster] getName]]} {
+            set branch [[$inst findITerm $::flow(tree_output)] getNet]
+            lappend sinks {*}[collapse_buffers $branch $root]
+            foreach load [$branch getITerms] {
+                $load disconnect
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $branch
+        } elseif {$net ne $root} {
+            $iterm disconnect
+            $iterm connect $root
+        }
+    }
+    if {$net eq $root} {
+        foreach sink $sinks {
+            $sink disconnect
+        }
+    }
+    return $sinks
+}
+
+proc build_tree {net sinks} {
+    set block [flow_block]
+    set base [string map {/ _ . _ [ _ ] _ $ _} [$net getName]]
+    set points [lmap iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        list $iterm [$box xCenter] [$box yCenter]
+    }]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+        }
+    }
+    set root_x [$box xCenter]
+    set root_y [$box yCenter]
+    set level 0
+    set buffers 0
+    while {[llength $points] > 1} {
+        incr level
+        set next {}
+        foreach group [split_points $points $::flow(max_fanout)] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+            # Put the top of the tree beside the net's driver, whose cell is too weak for the trunk's wire
+            if {[llength $points] <= $::flow(max_fanout)} {
+                set x $root_x
+                set y $root_y
+            }
+            set master [tree_buffer $group $x $y]
+            set name ${base}_tree_${level}_[incr buffers]
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block ${name}_net]
+            foreach point $group {
+                set iterm [lindex $point 0]
+                if {[$iterm getNet] ne "NULL"} {
+                    $iterm disconnect
+                }
+                $iterm connect $branch
+            }
+            [$inst findITerm $::flow(tree_output)] connect $branch
+            lappend ::flow(reset_tree_nets) [$branch getName]
+            lappend next [list [$inst findITerm $::flow(tree_input)] $x $y]
+        }
+        set points $next
+    }
+    [lindex $points 0 0] connect $net
+    lappend ::flow(reset_tree_nets) [$net getName]
+    puts "flow: reset net [$net getName] has a tree of $buffers buffers in $level levels over [llength $sinks] pins"
+}
+
+# Halve a group of points across its longer side until each part holds at most limit points
+proc split_points {points limit} {
+    if {[llength $points] <= $limit} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    # Cut at a multiple of the limit, so that the groups come out full
+    set groups [expr {([llength $points] + $limit - 1) / $limit}]
+    set cut [expr {(($groups + 1) / 2) * $limit}]
+    return [concat [split_points [lrange $sorted 0 $cut-1] $limit] [split_points [lrange $sorted $cut end] $limit]]
+}
+
+# Pick the smallest tree buffer whose load limit covers the group's pins and its wire to them
+proc tree_buffer {group x y} {
+    set dbu [[flow_block] getDbUnitsPerMicron]
+    set length 0.0
+    foreach point $group {
+        set length [expr {$length + (abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)) / double($dbu)}]
+    }
+    set load [expr {[llength $group] * $::flow(tree_pin_ff) + $length * $::flow(tree_wire_ff_per_um)}]
+    foreach {cell limit} $::flow(tree_buffers) {
+        if {$load <= $limit} break
+    }
+    return [[ord::get_db] findMaster $cell]
+}
