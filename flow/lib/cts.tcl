@@ -22,6 +22,28 @@ read_db [file join $::flow(run) 4_detail_place.odb]
 read_constraints detail_place
 estimate_parasitics -placement
 
+# Load every mode before the trees are built
+# The shift mode clocks both domains in phase, so its hold checks reach the crossings. With that mode
+# loaded, the tree builder can delay the earlier tree instead of leaving the hold cells to repair.
+set mode_sdcs [lsort [glob [file join [file dirname $::flow(sdc)] *.sdc]]]
+proc load_other_modes {sdcs} {
+    foreach sdc $sdcs {
+        set mode [file rootname [file tail $sdc]]
+        read_sdc -mode $mode $sdc
+        if {$sdc eq $::flow(sdc)} continue
+        foreach corner {slow fast} {
+            set libraries [list $::flow(tech)/$corner.lib]
+            foreach macro $::flow(macros) {
+                lappend libraries $::flow(tech)/${macro}_$corner.lib
+            }
+            define_scene ${mode}_$corner -mode $mode -liberty $libraries
+        }
+    }
+    set_mode [file rootname [file tail $::flow(sdc)]]
+}
+load_other_modes $mode_sdcs
+drop_planned_arrivals
+
 # Build the trees
 set start [clock seconds]
 source $::flow(block_dir)/clock.tcl
@@ -33,17 +55,8 @@ puts "flow: trees built in [expr {[clock seconds] - $start}] s"
 # leaves to the synchronizers.
 set ::clock_tree_built 1
 read_constraints cts
-foreach sdc [lsort [glob [file join [file dirname $::flow(sdc)] *.sdc]]] {
-    set mode [file rootname [file tail $sdc]]
-    read_sdc -mode $mode $sdc
-    if {$sdc eq $::flow(sdc)} continue
-    foreach corner {slow fast} {
-        set libraries [list $tech/$corner.lib]
-        foreach macro $::flow(macros) {
-            lappend libraries $tech/${macro}_$corner.lib
-        }
-        define_scene ${mode}_$corner -mode $mode -liberty $libraries
-    }
+foreach sdc $mode_sdcs {
+    read_sdc -mode [file rootname [file tail $sdc]] $sdc
 }
 set_mode [file rootname [file tail $::flow(sdc)]]
 estimate_parasitics -placement

@@ -11,6 +11,11 @@ set ::flow(hold_margin) 0.1
 # Time against the built tree with no setup miss left, post-CTS margin included
 set ::flow(goals.cts) {clk 0.0 hclk 0.0}
 
+# Balance the trees with buffers of about 0.1 ns each at the slow corner
+set ::flow(balance_cell) sg13g2_buf_2
+set ::flow(balance_step) 0.1
+set ::flow(balance_limit) 30
+
 # Count the sinks of each clock
 foreach clock $::flow(clocks) {
     set registers 0
@@ -62,6 +67,32 @@ foreach pin $sram_pins {
         flow_fail "[get_full_name $pin] shares its clock net with [expr {[llength $loads] - 1}] other pins"
     }
 }
+
+# Delay the hclk tree to the insertion of clk
+# The tester clocks both domains in phase, so every crossing is a hold check in the shift mode. With hclk
+# a nanosecond ahead of clk, hold repair padded or slowed those paths in every stage, and the ECO most of all.
+# A chain of buffers at the hclk root takes that skew out of the tree.
+proc mean_insertion {clock} {
+    set latencies {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        if {![get_property [get_property $pin instance] is_memory]} {
+            lappend latencies [get_property $pin arrival_max_rise]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+set target [mean_insertion clk]
+set root_net [get_nets -of_objects [get_ports hclk]]
+set delay_cells 0
+while {[mean_insertion hclk] < $target - $::flow(balance_step) / 2 && $delay_cells < $::flow(balance_limit)} {
+    insert_buffer -buffer_cell $::flow(balance_cell) -net $root_net -buffer_name hclk_delay -net_name hclk_delay_net
+    incr delay_cells
+    estimate_parasitics -placement
+}
+puts [format "flow: %d %s at the hclk root, mean insertion hclk %.3f ns against clk %.3f ns" \
+    $delay_cells $::flow(balance_cell) [mean_insertion hclk] $target]
+detailed_placement
+estimate_parasitics -placement
 
 # Check the insertion delay and the spread of each tree over its registers
 # The SRAM clock pins are left out of the spread, since they may lead on purpose.
