@@ -74,42 +74,52 @@ proc write_stage_slacks {stage file} {
         $source"
 }
 
-# Time one stage when started for it
+# Time one stage of one mode when started for it
+set modes {func shift}
 if {[info exists ::env(SLACK_STAGE)]} {
-    write_stage_slacks $::env(SLACK_STAGE) [file join $work slack_$::env(SLACK_STAGE).txt]
+    set ::flow(sdc) [file join [file dirname $::flow(sdc)] $::env(SLACK_MODE).sdc]
+    write_stage_slacks $::env(SLACK_STAGE) [file join $work slack_$::env(SLACK_MODE)_$::env(SLACK_STAGE).txt]
     exit 0
 }
 
-# Time each stage in its own session
+# Time each stage of each mode in its own session
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set stages {final 4_detail_place 5_cts}
-foreach stage $stages {
-    set database [file join $::flow(run) $stage.odb]
-    if {![file readable $database]} {
-        fail "no database $database"
+foreach mode $modes {
+    if {![file readable [file join [file dirname $::flow(sdc)] $mode.sdc]]} {
+        fail "no constraints for the $mode mode"
     }
-    set log [file join $work slack_$stage.log]
-    file delete [file join $work slack_$stage.txt]
-    puts "slack_correlation: timing $database, log $log"
-    set status [catch {exec env SLACK_STAGE=$stage MEASURE_DIR=$work [info nameofexecutable] -exit -no_splash \
-        -threads $threads [file normalize [info script]] > $log 2>@1}]
-    set channel [open $log]
-    foreach line [split [read $channel] \n] {
-        if {[string match "slack_correlation: *" $line]} {
-            puts "  [string range $line 19 end]"
+    foreach stage $stages {
+        set database [file join $::flow(run) $stage.odb]
+        if {![file readable $database]} {
+            fail "no database $database"
+        }
+        set log [file join $work slack_${mode}_$stage.log]
+        file delete [file join $work slack_${mode}_$stage.txt]
+        puts "slack_correlation: timing $database in the $mode mode, log $log"
+        set status [catch {exec env SLACK_STAGE=$stage SLACK_MODE=$mode MEASURE_DIR=$work \
+            [info nameofexecutable] -exit -no_splash -threads $threads [file normalize [info script]] > $log 2>@1}]
+        set channel [open $log]
+        foreach line [split [read $channel] \n] {
+            if {[string match "slack_correlation: *" $line]} {
+                puts "  [string range $line 19 end]"
+            }
+        }
+        close $channel
+        if {$status} {
+            fail "the session for $stage in the $mode mode failed, see $log"
         }
     }
-    close $channel
-    if {$status} {
-        fail "the session for $stage failed, see $log"
-    }
 }
+
+set worst_overall ""
+foreach mode $modes {
 
 # Read the slack tables
 set slacks [dict create]
 set kinds [dict create]
 foreach stage $stages {
-    set file [file join $work slack_$stage.txt]
+    set file [file join $work slack_${mode}_$stage.txt]
     if {![file readable $file]} {
         fail "the session for $stage wrote no $file"
     }
@@ -135,7 +145,8 @@ set routed [lrange $routed 0 [expr {$endpoint_count - 1}]]
 if {[llength $routed] < $endpoint_count} {
     fail "only [llength $routed] routed endpoints are timed"
 }
-puts [format "slack_correlation: the %d worst routed endpoints have slack %.3f to %.3f ns" \
+puts ""
+puts [format "slack_correlation: %s mode, the %d worst routed endpoints have slack %.3f to %.3f ns" $mode \
     $endpoint_count [lindex $routed 0 1] [lindex $routed end 1]]
 
 proc percentile {values share} {
@@ -145,7 +156,6 @@ proc percentile {values share} {
 
 # Compare each estimated stage with the routed slack
 # Optimism is estimated slack less routed slack, so a positive value is an estimate that promised too much.
-set worst_overall ""
 foreach stage {4_detail_place 5_cts} {
     set table [dict get $slacks $stage]
     set differences {}
@@ -166,7 +176,7 @@ foreach stage {4_detail_place 5_cts} {
     }
 
     puts ""
-    puts "slack_correlation: $stage against routed, $endpoint_count endpoints, optimism in ns"
+    puts "slack_correlation: $mode mode, $stage against routed, $endpoint_count endpoints, optimism in ns"
     puts [format "  min %.3f  5th %.3f  25th %.3f  median %.3f  75th %.3f  95th %.3f  max %.3f" \
         [percentile $differences 0] [percentile $differences 0.05] [percentile $differences 0.25] \
         [percentile $differences 0.5] [percentile $differences 0.75] [percentile $differences 0.95] \
@@ -190,7 +200,8 @@ foreach stage {4_detail_place 5_cts} {
     }
     set worst [percentile $differences 1.0]
     set over [llength [lsearch -all -inline -not [lmap difference $differences {expr {$difference > $limit}}] 0]]
-    puts [format "slack_correlation: %s worst optimism %.3f ns, %d endpoints over %.3f ns" $stage $worst $over $limit]
+    puts [format "slack_correlation: %s mode, %s worst optimism %.3f ns, %d endpoints over %.3f ns" \
+        $mode $stage $worst $over $limit]
 
     # Show apart the endpoints whose routed worst path is a maximum delay, since no stage margin reaches them
     foreach kind {clock delay} {
@@ -202,13 +213,14 @@ foreach stage {4_detail_place 5_cts} {
         }
         if {![llength $group]} continue
         set group_over [llength [lsearch -all -inline -not [lmap difference $group {expr {$difference > $limit}}] 0]]
-        puts [format "slack_correlation: %s worst optimism %.3f ns, %d over %.3f ns, on the %d endpoints timed by %s" \
-            $stage [percentile $group 1.0] $group_over $limit [llength $group] \
+        puts [format "slack_correlation: %s mode, %s worst optimism %.3f ns, %d over %.3f ns, on the %d endpoints timed by %s" \
+            $mode $stage [percentile $group 1.0] $group_over $limit [llength $group] \
             [expr {$kind eq "clock" ? "a clock" : "a maximum delay"}]]
     }
     if {$worst_overall eq "" || $worst > $worst_overall} {
         set worst_overall $worst
     }
+}
 }
 
 puts ""
