@@ -37,33 +37,37 @@ read-bus bits that come down from Metal5 and for the grid.
 Crossing                         Signals                          Count   Width
 ================================ ================================ ======= ========
 North channel, by the histogram  ``s_axis_*``, ``clk``, ``rst_n``    69    33.12 um
-South-west channel               ``m_axis_*``, ``scan_*``           101    48.48 um
+South-west channel               ``m_axis_*``, ``scan_*``           109    52.32 um
 South-east channel               ``ahb_*``, ``hclk``, ``hresetn``    88    42.24 um
 Gap between inner and outer bank read data of the outer bank         64    30.72 um
 ================================ ================================ ======= ========
 
-The south row then needs 4 x 784.48 + 416.64 + 48.48 + 42.24 + 2 x 30.72 = 3706.72 um, and the north row
-3652.43 um. Five sites (2.40 um) are added for the snapping of the macros to the site grid, so the rows need
-3709.12 um. The histogram with its channel, and the code table with its two channels, are centred between the
-inner banks. Any width beyond the rows' needs stays beside them as rows for logic, next to the classifier.
+The south row then needs 4 x 784.48 + 416.64 + 52.32 + 42.24 + 2 x 30.72 = 3710.56 um, and the north row
+4 x 784.48 + 419.95 + 33.12 + 2 x 30.72 = 3652.43 um. Five sites (2.40 um) are added for the snapping of the
+macros to the site grid, so the rows need 3712.96 um. The histogram with its channel, and the code table with
+its two channels, are centred between the inner banks. Any width beyond the rows' needs stays beside them as
+rows for logic, next to the classifier.
 
 Gaps and channels hold no rows. Rails there would meet no TopMetal1 strap, and the space is kept for vertical
 wiring. Rows within 5.04 um of a macro are cut as well, which keeps cells off the macro edges.
 
+To see how much of each layer the router used in every gap and channel of a routed run, run
+``scripts/channel_use.tcl`` in the layout tool with ``RUN_DIR`` set to the run. It finds the regions from the
+macros and the rows, and prints the wire, the track capacity, the use and the nets crossing for each layer.
+The channel use record gives the figures of run lead1.
+
 Outline
 -------
 
+The outline was fixed at RTL freeze, sized for a starting utilization of 46% on a 4:1 die. The core is
+3853.44 x 952.56 um, and the die adds a margin of 7.56 um on each side, which gives 3868.56 x 967.68 um
+(3,743,528 um2). The floorplan keeps this outline whatever the cell area does, and stops if the rows need
+more than the core's width. The core is 140.48 um wider than the 3712.96 um that the rows need.
+
 The starting utilization is the synthesized standard-cell area, with every flop counted at its scan twin's
-size, over the core area less the macro footprints. The target is 46%. The die is the core plus a margin of
-7.56 um on each side, and the die is 4:1.
-
-1. The core that 46% needs is the cell area / 0.46 plus the macro area (2.249 mm2).
-2. Its height h follows from (4h + 6m) h = area, with m the margin, and its width is 4h + 6m.
-3. If that width is below the 3709.12 um that the rows need, the core is widened to 3709.12 um and its height
-   is (3709.12 - 6m) / 4 = 915.9 um. The utilization then falls below 46%, and the script says so.
-
-At that outline the free area is 1.149 mm2, so the rows fit at 46% only from 0.528 mm2 of cells upwards. Below
-that, the utilization short of 46% is a listed miss with its figure.
+size, over the core area less the macro footprints (2.249 mm2). A change of cell area shows as a change of
+utilization, which the floorplan prints against the 46% target. ``make check_floorplan`` fails when it is
+more than one point away. Run lead1 had 0.653 mm2 of cells, which gives 45.9%.
 
 Pins
 ----
@@ -96,11 +100,46 @@ Scan
 ----
 
 After the macros and pins are placed, and before the grid is built, every flop is rebuilt as its scan twin
-(``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1``) with ``SCE`` on ``scan_en``. After global placement the
-flops are stitched by location, per clock domain, into chains of at most 600 flops on ``scan_in[i]`` and
-``scan_out[i]``. The clk chains use ports 0 to 10 and the hclk chain port 11. No chain ends on a flop that
-samples another clock or a constant, which is a synchronizer's first stage. The chain order is written to
-``build/pje/3_place.chains``. Repair then gives ``scan_en`` a buffer tree.
+(``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1``, and likewise for ``dfrbpq_2``, ``dfrbp_1`` and ``dfrbp_2``)
+with ``SCE`` on ``scan_en`` and ``SCD`` on the flop's own output. A flop without a twin stops the stage.
+
+After global placement the flops are stitched into 16 chains, chain i running from ``scan_in[i]`` to
+``scan_out[i]``. Each flop's clock is followed back through buffers and clock gates to its port, and a chain
+holds flops of one clock only, so no chain needs a lockup latch. A flop clocked from any other source stops
+the stage.
+
+======= ======== ===================================== ============================
+Chains  Clock    Ports                                 Flops in run lead1
+======= ======== ===================================== ============================
+0 to 14 ``clk``  ``scan_in[14:0]``, ``scan_out[14:0]`` 417 each, 405 on chain 14
+15      ``hclk`` ``scan_in[15]``, ``scan_out[15]``     217
+======= ======== ===================================== ============================
+
+The flops of a clock are sorted west to east and cut into equal groups, one for each of its chains, so every
+chain covers a vertical strip of the block. Within its strip a chain runs through columns 20 um wide,
+alternately up and down. A chain holds at most 600 flops. When a clock has more flops than its chains hold,
+every flop is still stitched, the stage says so, and ``make check_floorplan`` reports the miss.
+
+No chain ends on a flop that samples another clock or a constant, which is a synchronizer's first stage. The
+last flop that may end the chain is moved to its end instead. The chain's last output replaces the tie on its
+``scan_out`` port. Repair then gives ``scan_en`` a buffer tree.
+
+The chain order is written to ``3_place.chains`` in the run folder (``build/pje/3_place.chains`` by
+default). Each chain starts with a line ``chain <i> <clock> <flops>``, followed by its flops one a line in
+shift order, the flop on ``scan_in[i]`` first.
+
+Each scan port is timed against the clock of its chain. The budget is the delay outside the block, on the
+input and on the output side alike.
+
+================================================ ======== ===================== ====================
+Ports                                            Clock    Functional mode       Shift mode (25 MHz)
+================================================ ======== ===================== ====================
+``scan_in[14:0]``, ``scan_out[14:0]``            ``clk``  3.88 ns, 40% of 9.708 16 ns, 40% of 40
+``scan_in[15]``, ``scan_out[15]``                ``hclk`` 5.00 ns, 40% of 12.5  16 ns, 40% of 40
+================================================ ======== ===================== ====================
+
+In functional mode ``scan_en`` is low and the scan values are never sampled, so the budget holds only their
+wiring.
 
 Checks
 ------
