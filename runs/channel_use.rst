@@ -106,8 +106,8 @@ Cross-check and failing inputs
 ------------------------------
 
 The wire lengths and net counts on Metal2 to Metal5 were computed again from ``final.def`` of lead1
-with a separate parser of the routed paths and their patches, and all 28 pairs agreed to 0.1 um and
-one net. A first version added whole-micron lengths by integer division and missed up to 2 um a
+with a separate parser of the routed paths and their patches. All 28 pairs agreed, the lengths to the
+printed 0.1 um and the net counts exactly. A first version added whole-micron lengths by integer division and missed up to 2 um a
 region, and it counted wires that end exactly on a region's edge. Both were found by this comparison,
 and the script now works in database units.
 
