@@ -458,11 +458,11 @@ these are the crossings between ``clk`` and ``hclk`` and the reset ports.
      - Run
    * - placement
      - ``flow_place_margin``
-     - 0.40
+     - 1.10
      - 0.29
-     - 1.07, or 0.49 without ``scan_out[12]``
-     - need on corr and a reserve of 0.11
-     - corr
+     - 1.07, or 0.49 without ``scan_out[12]``; 1.08 on lead1
+     - need on lead1 and a reserve of 0.02
+     - lead1
    * - after the clock tree
      - ``flow_cts_margin``
      - 0.20
@@ -504,6 +504,26 @@ the margin in force plus that optimism less 0.291 ns.
      - 0.20
      - 0.083
      - 0.20 + 0.083 - 0.291 = -0.01
+   * - placement
+     - lead1
+     - 0.40
+     - 0.967 (``u_block_buf.t_data[65]``)
+     - 0.40 + 0.967 - 0.291 = 1.08
+   * - after the clock tree
+     - lead1
+     - 0.20
+     - 0.228
+     - 0.20 + 0.228 - 0.291 = 0.14
+   * - placement
+     - lead2
+     - 1.10
+     - -0.142
+     - 1.10 - 0.142 - 0.291 = 0.67
+   * - after the clock tree
+     - lead2
+     - 0.20
+     - 0.240
+     - 0.20 + 0.240 - 0.291 = 0.15
 
 The values were set on corr, the flow of commit e2b7300, whose worst cases at both stages were the packer's
 queue slots (``u_packer.g_queue[*].slot_word[*]``) and the block buffer's clock gate enable. The reserve is
@@ -550,4 +570,38 @@ on the extracted wires at both corners.
 Margins by path class
 ---------------------
 
-No path class has a margin of its own yet, so every path takes the stage margin above.
+Before the clock tree, the worst optimism comes from four classes of path. Three are treated where they
+arise, so that placement sees what the tree and repair will build, and only the last takes the stage margin.
+No class has a margin of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause
+     - Treatment
+     - Basis
+   * - Clock gate enables
+     - The tree clocks a gate 0.38 to 0.85 ns ahead of its registers, which ideal clocks do not show.
+     - While the clocks are ideal, each gate's clock pin is given the lead of its subtree,
+       ``::flow(gate_lead)`` of 0.39, 0.60 and 0.66 ns for one, two and three levels of eight, and its
+       output is set back to zero.
+     - medians of the 84 gates of the routed layout of commit deb0845, by levels
+   * - Reset recovery
+     - Repair strung the core reset's 1,758 pins behind 302 buffers up to 19 deep, most of them
+       ``sg13g2_buf_1``, after placement.
+     - A tree built once after global placement, clusters of at most eight by location, each buffer
+       sized from its load, the top beside the driver, and kept from later repair.
+     - lead1: 4 levels, 253 buffers, 2.2 ns to the pins at placement
+   * - Crossings in the shift mode
+     - The tester clocks ``clk`` and ``hclk`` in phase, and ``hclk`` came out a nanosecond earlier,
+       so hold repair padded and slowed the crossing paths after placement, most of all in the ECO.
+     - Every mode is loaded before the trees, and a chain of ``sg13g2_buf_2`` at the ``hclk`` root brings
+       its mean insertion to that of ``clk``.
+     - lead1: ten buffers, ``hclk`` 1.966 ns against ``clk`` 1.976 ns
+   * - Data paths through high-fanout nets
+     - Repair rebuilds the buffer trees of configuration and control nets after placement. On lead1
+       ``u_scan_seq.cfg_al[1]`` to ``u_block_buf.t_data[65]`` grew by 1.23 ns, and the tree's skew of up to
+       0.25 ns adds to it.
+     - The placement stage margin of 1.10 ns.
+     - need on lead1, 1.08 ns
