@@ -324,8 +324,73 @@ was not looked into.
 A placement-stage latency on the SRAM clock pins was not added. The tree clocks them 0.03 to 0.14 ns
 ahead of their read registers, and no SRAM path is among the over-optimistic endpoints.
 
+Planned arrivals, reset trees and both modes
+--------------------------------------------
+
+Measures-4 left four endpoints over the limit at placement. Each class was taken at its cause (see the
+margins by path class in the flow guide), and the script now times the shift mode as well, each stage and
+mode in a session of its own. Lead1 is the flow with the clock gates' planned lead, the reset trees and the
+``hclk`` tree delayed to ``clk``, at the placement margin of 0.40 ns. Lead2 is the same with the margin raised
+to the need that lead1 measured.
+
+.. list-table:: Optimism on the 1,000 worst routed endpoints (ns)
+   :header-rows: 1
+
+   * - Figure
+     - measures-4
+     - lead1, before the hclk delay
+     - lead1
+     - lead2
+   * - routed clk slack of the 1,000, functional mode
+     - 0.750 to 2.930
+     - 1.006 to 2.917
+     - 1.096 to 2.964
+     - 0.907 to 3.021
+   * - placement, functional mode
+     - 0.962 (4 over)
+     - 2.063 (33 over)
+     - 0.967 (32 over)
+     - -0.142 (none over)
+   * - after the tree, functional mode
+     - 0.083
+     - 0.215
+     - 0.228
+     - 0.240
+   * - placement, shift mode
+     - not measured
+     - 2.063 (14 over)
+     - 0.535 (11 over)
+     - -0.142 (none over)
+   * - after the tree, shift mode
+     - not measured
+     - 0.215
+     - 0.228
+     - 0.232
+
+The first lead1 build, before ``hclk`` was delayed, showed the worst case at ``u_regs.state[0]``: in the shift
+mode the ECO had put four ``sg13g2_dlygate4sd3_1`` (2.7 ns) on the crossing from the ``hclk`` write FIFO,
+because ``hclk`` reached its registers at 0.77 ns and ``clk`` at 2.01 ns. With ten ``sg13g2_buf_2`` at the
+``hclk`` root the ECO's hold cells fell from 717 to 305 and that endpoint left the list. The rest of lead1's
+misses are data paths through high-fanout nets that repair rebuilds after placement, such as
+``u_scan_seq.cfg_al[1]`` to ``u_block_buf.t_data[65]`` (1.23 ns longer routed, 0.25 ns of skew against
+it). The gate enable of ``u_block_buf.u_block_gate`` fell from 0.384 ns to under the limit, and
+``scan_out[12]``, whose path grew through repair's rebuffering of the chain end's fan-out, is no longer among
+the worst. Lead2 ends::
+
+   slack_correlation: func mode, 4_detail_place worst optimism -0.142 ns, 0 endpoints over 0.291 ns
+   slack_correlation: func mode, 5_cts worst optimism 0.240 ns, 0 endpoints over 0.291 ns
+   slack_correlation: shift mode, 4_detail_place worst optimism -0.142 ns, 0 endpoints over 0.291 ns
+   slack_correlation: shift mode, 5_cts worst optimism 0.232 ns, 0 endpoints over 0.291 ns
+   FIGURE slack_optimism_worst 0.240 ns
+   PASS
+
+In the shift mode the 1,000 worst routed endpoints are the same functional data pins, timed against the 40 ns
+shift clock, and one scan output timed by its budget. The margin of 1.10 ns at placement costs the placed
+design about 0.4 ns of clk slack against the goal of -0.485 ns (detailed placement -0.230 ns in lead2) and
+left the routed slack at +0.907 ns.
+
 Not checked
 -----------
 
-Only setup in the functional mode at the slow corner is compared. The shift mode, hold and the fast
-corner are not. Each figure rests on one run of the flow, and the SRAMs are timed with the kit's Liberty.
+Only setup at the slow corner is compared, in the functional and the shift mode. Hold and the fast corner
+are not. Each figure rests on one run of the flow, and the SRAMs are timed with the kit's Liberty.
