@@ -61,8 +61,11 @@ module pje_classify
   assign tok_valid = token_valid & tok_ready;
 
   // Per-block state
+  // Keep register copies in packed vectors. The sign-off RTL reader names an unpacked array by
+  // flat bit with element 0 at the top, and synthesis names it by element, so identical copies
+  // would be paired in reverse by the register comparison.
   logic              window;
-  logic              window_copy [4];
+  logic [3:0]        window_copy;
   logic              window_fresh;
   logic [31:0]       pending;
   logic [31:0]       unsent;
@@ -430,7 +433,7 @@ module pje_classify
       tok_dc <= 1'b0;
       tok_end <= 1'b0;
       window <= 1'b0;
-      window_copy <= '{default: 1'b0};
+      window_copy <= '0;
       window_fresh <= 1'b1;
       pending <= '0;
       unsent <= '0;
@@ -452,7 +455,7 @@ module pje_classify
       tok_dc <= 1'b0;
       tok_end <= 1'b0;
       window <= 1'b0;
-      window_copy <= '{default: 1'b0};
+      window_copy <= '0;
       window_fresh <= 1'b1;
       run_base <= $signed({1'b0, cfg_ss});
       run_base_copy <= {4{1'b0, cfg_ss}};
@@ -470,7 +473,7 @@ module pje_classify
       tok_dc <= next_dc;
       tok_end <= next_end;
       window <= window_next;
-      window_copy <= '{default: window_next};
+      window_copy <= {4{window_next}};
       window_fresh <= window_fresh_next;
       pending <= pending_next;
       unsent <= unsent_next;
