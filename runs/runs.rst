@@ -69,6 +69,26 @@ standard-cell area after the scan swap. A dash marks a stage not reached.
      - none
      - 0 (KLayout, 862 rules)
      - 781,360
+   * - lead1
+     - 423b174's flow at the margin of 0.40 ns
+     - final: GDS, SPEF, views
+     - 33,140
+     - +1.096
+     - 0
+     - +0.081
+     - none
+     - 0
+     - 775,834
+   * - lead2
+     - 423b174
+     - final: GDS, SPEF, views
+     - 33,140
+     - +0.907
+     - 0
+     - +0.086
+     - none
+     - 0
+     - 777,993
 
 Records
 -------
@@ -265,3 +285,50 @@ ci-3
 ~~~~
 
 ``.ci/run`` on a clean clone of commit ade0f75, with an empty ``HOME``, passed in 5 minutes 7 seconds.
+
+refit-1
+~~~~~~~
+
+``make refit_rc`` on a copy of the layout of commit deb0845 fitted the layer RC again in 30 s from 3,811
+nets. Metal3 to Metal5 capacitance moved by up to 4.5%, resistance by 0.2% at most and the placement
+values by 4.3 to 6.6% (Metal2 19% on 7 nets), so the defaults from route-1 were kept. The flow defaults
+record gives the figures and the before-and-after check of the set-up.
+
+mutants-3
+~~~~~~~~~
+
+The mutant check alone on commit c857a71 caught 29 of 30 mutants over all modules (96.7%) and 18 of 20 in
+control logic (90%). The two one-cycle survivors fail an exact counting-pass check against the model, the
+bank read enable fails a checker bound to the SRAM macros, and the synchronizer's lost reset fails a core
+reset in test mode with the clocks stopped. The chunk mask stays, proved equivalent by
+``tests/proofs/chunk_mask.ys``. The pending row was removed (see the mutants record).
+
+views-1
+~~~~~~~
+
+``make check_views THREADS=4`` on a clean clone of fd22049 built the views and passed. 268 pins agree,
+Metal1 to Metal5 are fully covered and 69 timing quantities agree within 5% or 50 ps, the closest 0.0445 ns
+inside. The check first found the abstract open on 4.1% to 61.7% of Metal1 to Metal5, which the finishing
+stage now blocks over the whole outline. See the hand-off views record.
+
+channel-use-1
+~~~~~~~~~~~~~
+
+``scripts/channel_use.tcl`` on the routed layout of lead1 gave the worst use 23.8% on Metal4 in the south-west
+channel. The bank gaps carry at most 9 nets and 6.4% of a layer, because the router takes the outer banks'
+read bits from their pin edge straight into the band. See the channel use record.
+
+lead1 and lead2
+~~~~~~~~~~~~~~~
+
+Lead1 is the flow with the outline fixed at RTL freeze, the clock gates' planned lead at placement, the reset
+trees built after global placement and ``hclk`` delayed to the insertion of ``clk``, at the old placement margin
+of 0.40 ns. Placement met its goal (+0.188 ns), and the core reset tree came out at 4 levels and 253 buffers.
+The ``clk`` tree reached 1.899 to 2.040 ns, over the flow's goal of 2.0 ns by 0.04 ns, and ten
+``sg13g2_buf_2`` brought ``hclk`` to 1.966 ns. The ECO added 305 hold cells, against 717 before the ``hclk``
+delay. The slack correlation was 0.967 ns at placement and 0.228 ns after the tree.
+
+Lead2 is the same flow with the placement margin at the 1.10 ns that lead1 measured as its need. Detailed
+placement read -0.230 ns against the goal of -0.485 ns, and the routed ``clk`` slack was +0.907 ns. Its slack
+correlation passed in both modes, -0.142 ns at placement and 0.240 ns after the tree (see the slack
+correlation record). Both runs took about five minutes from synthesis to views.
