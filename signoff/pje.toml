@@ -94,8 +94,3 @@ reason = "the read data is held while the acknowledge is high and taken once the
 scheme = "qualified"
 from = ["u_write_fifo.entry"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written"
-
-# The register-by-register comparison leaves registers of these three units unproved
-[[retimed]]
-registers = ["u_block_buf.*", "u_classify.*", "u_eob_corr.*"]
-reason = "the equivalence tool proves the synthesized netlist equal to the RTL (make equivalence_synth), but the register-by-register comparison finds about 1,980 registers of these units, most of them loaded through clock gates, with next states unlike the RTL's from matching start states; the cause is not found yet, so what they feed rests on the random runs"
