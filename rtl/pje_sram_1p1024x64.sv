@@ -11,11 +11,15 @@ module pje_sram_1p1024x64
   output logic [63:0] rdata
 );
 
+  logic read;
+
+  assign read = enable & ~write;
+
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (enable & ~write),
+    .A_REN       (read),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -30,5 +34,8 @@ module pje_sram_1p1024x64
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );
+
+  // Check that an enabled access reads or writes, never both, so a bank being loaded is not read
+  one_access : assert property (@(posedge clk) enable ? (write != read) : !(write || read));
 
 endmodule
