@@ -218,6 +218,12 @@ equivalence tool proves the synthesized netlist equal to the RTL, so the three u
 ``retimed`` with that reason, and their fan-out rests on the comparison's random runs. The cause is
 not found.
 
+The cause was later found (see the record of the RTL comparison). The classifier's four window-flag copies
+were an unpacked array, which the comparison's RTL reader names by flat bit with element 0 at the top and
+synthesis names by element, so the identical copies were paired in reverse. As one vector (2c3f106) they
+pair correctly, the retimed entry is gone (ff7c06b), and run rtlcmp-4 proves all 6,459 registers on a
+layout of ff7c06b.
+
 mutants-2
 ~~~~~~~~~
 
