@@ -36,6 +36,9 @@ module pje_sram_1p512x32
   );
 
   // Check that an enabled access reads or writes, never both, so a bank being loaded is not read
-  one_access : assert property (@(posedge clk) enable ? (write != read) : !(write || read));
+  // Only known levels are judged, since the wrapper sees no reset and its controls are unknown until one acts.
+  one_access : assert property (@(posedge clk) !(write === 1'b1 && read === 1'b1)
+                                && (enable !== 1'b1 || write === 1'b1 || read === 1'b1)
+                                && (enable !== 1'b0 || (write !== 1'b1 && read !== 1'b1)));
 
 endmodule
