@@ -256,6 +256,61 @@ The placement estimate puts the delay of Metal4 nets at 1.7 times the extracted.
 fitted on all nets, while Metal4, the main upright layer of long nets, has the lowest capacitance per um.
 This errs on the safe side for slack and was not changed.
 
+Attempts at the causes
+----------------------
+
+The earlier rounds recalibrated the same per-layer constants. Two attempts went at the causes instead, one in
+the estimate and one in the layout.
+
+The estimate was taken from the kit's extraction rules, which the layout tool can read so that its estimates
+foretell extraction, in place of the fitted layer RC. On the layout of commit deb0845 the worst layer at global
+route came to 20.8% (Metal2), against 24.3% with the layer RC, and the spread stayed as wide: the 5th and 95th
+percentiles of the ratio were 0.56 and 1.33 over all layers. The estimate still prices a net by its own
+wires, not by the neighbours that the detailed router gives it.
+
+The layout was given a spacing rule on the long nets, so that their coupling would be bounded and known. A
+non-default rule of double spacing went on every net whose placement span reached a set length, before global
+routing (``runs/trials/long_net_spacing.patch`` with the settings in ``runs/trials/long_net_spacing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets with the rule
+     - Layers
+     - Global route
+     - Violations after the first detailed pass
+   * - lead2, no rule
+     - 0
+     - none
+     - 1 s
+     - 547, clean after eight passes
+   * - lead3
+     - 6,974 of 150 um or more
+     - Metal2 to Metal5
+     - 44 s, the rule dropped on over 1,000 nets for congestion
+     - 190,682, stopped
+   * - lead3
+     - 3,059 of 400 um or more
+     - Metal2 to Metal5
+     - passed
+     - 196,894, stopped
+   * - lead4
+     - 3,059 of 400 um or more
+     - Metal3 to Metal5
+     - passed, clk 0.06 ns past its goal
+     - 165,529, stopped
+
+A wire at double spacing blocks the next 0.48 um track on each side, so each such net takes three tracks
+where it took one. On this band, where the long nets carry about half of the wire, the detailed router could
+not converge and each run was stopped. No routed layout came out with the rule, so the figure could not be
+judged on one. The rule was taken back out of the flow.
+
+What limits the figure, then, is that coupling is most of a long net's capacitance and follows from its
+neighbours, and that the estimate's tree is not the router's. Neither an estimate that prices each wire alone
+nor a layout that has no room to space the long nets apart reaches 90% within 10%. The best figure remains
+that of ``corr`` (25.4%), and the row stays in the pending list.
+
 Not checked
 -----------
 
