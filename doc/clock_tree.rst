@@ -64,12 +64,13 @@ Repair after the tree
 ---------------------
 
 Setup is repaired first. Hold is then repaired with the delay cells of the kit freed for that step alone, and
-with a margin of 0.1 ns, because the hold of the SRAM inputs is tracked poorly by the estimate before routing.
-Both modes are loaded for the repair, each at the slow and the fast corner. The shift mode times the paths
-between neighbouring scan flops, and it also times the crossings between ``clk`` and ``hclk`` as synchronous,
-because the tester drives both clocks in phase. The ``hclk`` tree is about 1 ns shorter than the ``clk`` tree,
-so those crossings need hold delay in the shift mode even though the functional mode leaves them to the
-synchronizers.
+with a margin of 0.15 ns, because the hold of the SRAM inputs is tracked poorly by the estimate before routing
+and because the ECO otherwise adds about 400 hold cells on extracted wires that no earlier stage sees.
+Both modes are loaded before the trees are built and for the repair, each at the slow and the fast corner. The
+shift mode times the paths between neighbouring scan flops, and it also times the crossings between ``clk`` and
+``hclk`` as synchronous, because the tester drives both clocks in phase. The ``hclk`` tree came out about 1 ns
+shorter than the ``clk`` tree, so once both are built a chain of ``sg13g2_buf_2`` at the ``hclk`` root delays it
+to the mean insertion of ``clk`` (nine or ten cells). The crossings then need little hold delay in the shift mode.
 
 Reading the results
 -------------------

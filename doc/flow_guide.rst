@@ -248,6 +248,19 @@ The variables of ``setup.tcl`` are these. The values are those of this block.
      - detailed placement, routing
      - Congestion estimate after detailed placement, and the capacity taken off each layer
      - 1, ``Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15``
+   * - ``clock_gate_pattern``, ``clock_gate_pin``, ``gate_lead``
+     - placement, clock tree
+     - Clock gate masters and clock pin, and the lead in ns that a gate's clock pin takes over its registers
+       while the clocks are ideal, for subtrees of one, two and three or more levels
+     - ``sg13g2_*lgcp*``, ``CLK``, ``0.39 0.60 0.66``
+   * - ``reset_pin``, ``buffer_pattern``, ``tree_input``, ``tree_output``
+     - placement
+     - Asynchronous reset pin of the flops, buffers that the reset trees replace, and the tree buffer's pins
+     - ``RESET_B``, ``sg13g2_buf_*``, ``A``, ``X``
+   * - ``tree_pin_ff``, ``tree_wire_ff_per_um``, ``tree_buffers``
+     - placement
+     - Load of a reset pin and of a um of star wire in fF, and the tree buffers with the load each may drive
+     - 4.8, 0.13, ``sg13g2_buf_1`` 45 to ``sg13g2_buf_16`` 800
 
 The flow fills in what the block leaves unset. Global routing takes the post-CTS margin and a goal of
 minus that margin on every clock, and the routed stages take a margin of zero and no goals.
@@ -458,18 +471,18 @@ these are the crossings between ``clk`` and ``hclk`` and the reset ports.
      - Run
    * - placement
      - ``flow_place_margin``
-     - 1.10
+     - 1.45
      - 0.29
-     - 1.07, or 0.49 without ``scan_out[12]``; 1.08 on lead1
-     - need on lead1 and a reserve of 0.02
-     - lead1
+     - 1.07, or 0.49 without ``scan_out[12]``; 1.08 on lead1, 1.45 on lead5
+     - need on lead5
+     - lead5
    * - after the clock tree
      - ``flow_cts_margin``
-     - 0.20
+     - 0.30
      - 0.08
-     - none (-0.01)
-     - need on corr and a reserve of 0.12
-     - corr
+     - none (-0.01); 0.21 on lead5, 0.26 on lead7
+     - need on lead7 and a reserve of 0.04
+     - lead7
 
 Each need is measured on a routed run. The slack of the stage, with its margin, is compared with the routed
 slack of the slow view on the 1,000 worst routed endpoints, and the largest optimism of those timed by a
@@ -524,6 +537,26 @@ the margin in force plus that optimism less 0.291 ns.
      - 0.20
      - 0.240
      - 0.20 + 0.240 - 0.291 = 0.15
+   * - placement
+     - lead5
+     - 1.10
+     - 0.636 (``u_block_buf.block_data[678]``)
+     - 1.10 + 0.636 - 0.291 = 1.45
+   * - after the clock tree
+     - lead5
+     - 0.20
+     - 0.301
+     - 0.20 + 0.301 - 0.291 = 0.21
+   * - placement
+     - lead7
+     - 1.45
+     - 0.210
+     - 1.45 + 0.210 - 0.291 = 1.37
+   * - after the clock tree
+     - lead7
+     - 0.25
+     - 0.303
+     - 0.25 + 0.303 - 0.291 = 0.26
 
 The values were set on corr, the flow of commit e2b7300, whose worst cases at both stages were the packer's
 queue slots (``u_packer.g_queue[*].slot_word[*]``) and the block buffer's clock gate enable. The reserve is
@@ -603,5 +636,11 @@ No class has a margin of its own.
      - Repair rebuilds the buffer trees of configuration and control nets after placement. On lead1
        ``u_scan_seq.cfg_al[1]`` to ``u_block_buf.t_data[65]`` grew by 1.23 ns, and the tree's skew of up to
        0.25 ns adds to it.
-     - The placement stage margin of 1.10 ns.
-     - need on lead1, 1.08 ns
+     - The placement stage margin of 1.45 ns.
+     - need on lead1, 1.08 ns, and on lead5, 1.45 ns
+   * - Block buffer paths padded for hold
+     - The block buffer's registers sit behind its clock gates, and the ECO added about 400 hold cells on
+       extracted wires (lead2, lead5) that no stage before it had timed, most on these paths.
+     - The clock tree stage repairs hold to 0.15 ns instead of 0.10 ns, so most hold cells come before
+       routing, where the post-CTS estimate sees them. The placement margin covers the rest.
+     - lead7: 2,386 hold cells at the tree stage and 190 in the ECO
