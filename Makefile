@@ -160,10 +160,11 @@ endef
 include flow/backend.mk
 
 # Sign-off: the command's every check, then the project's own checks
-# Each check runs whatever the others gave, and the target fails if any failed.
+# Each check runs whatever the others gave, and the target fails if any failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
 signoff: finish views
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) measures || status=1; \
 	$(MAKE) check_views || status=1; \
 	echo "make: signoff status $$status"; \
