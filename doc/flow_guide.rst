@@ -220,9 +220,14 @@ The variables of ``setup.tcl`` are these. The values are those of this block.
      - Flop to scan flop pairs, flop masters that must have a pair, tie cells
      - four pairs, ``sg13g2_*df*``, ``sg13g2_tie*``
    * - ``scan_enable``, ``scan_in``, ``scan_out``
-     - scan stitching
-     - Port names
+     - scan stitching, placement
+     - Port names; the scan enable gets its buffer tree at placement
      - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``constant_ports``
+     - finishing
+     - Ports that the modes hold constant by case analysis. The finishing stage lifts their case analysis and
+       fails on any slew over the limit, since the layout tool's timer gives a constant net no slew.
+     - ``scan_en scan_mode``
    * - ``scan_chains``, ``chain_limit``, ``chain_column``
      - scan stitching, floorplan check
      - Chain indices of each clock, most flops on one chain, column width in um for the chain order
@@ -255,11 +260,13 @@ The variables of ``setup.tcl`` are these. The values are those of this block.
      - ``sg13g2_*lgcp*``, ``CLK``, ``0.39 0.60 0.66``
    * - ``reset_pin``, ``buffer_pattern``, ``tree_input``, ``tree_output``
      - placement
-     - Asynchronous reset pin of the flops, buffers that the reset trees replace, and the tree buffer's pins
+     - Asynchronous reset pin of the flops, buffers that the reset and scan enable trees replace, and the tree
+       buffer's pins
      - ``RESET_B``, ``sg13g2_buf_*``, ``A``, ``X``
    * - ``tree_pin_ff``, ``tree_wire_ff_per_um``, ``tree_buffers``
      - placement
-     - Load of a reset pin and of a um of star wire in fF, and the tree buffers with the load each may drive
+     - Load of a reset or scan enable pin and of a um of star wire in fF, and the tree buffers with the load each
+       may drive
      - 4.8, 0.13, ``sg13g2_buf_1`` 45 to ``sg13g2_buf_16`` 800
 
 The flow fills in what the block leaves unset. Global routing takes the post-CTS margin and a goal of
@@ -644,3 +651,29 @@ No class has a margin of its own.
      - The clock tree stage repairs hold to 0.15 ns instead of 0.10 ns, so most hold cells come before
        routing, where the post-CTS estimate sees them. The placement margin covers the rest.
      - lead7: 2,386 hold cells at the tree stage and 190 in the ECO
+
+Nets held constant by the modes
+-------------------------------
+
+Both modes of this block hold ``scan_en`` and ``scan_mode`` by case analysis, and the layout tool's timer
+then gives their nets no slew at all: on the routed layout of commit b447c06 it reported 0.00 ns at the
+driver of a scan enable net where the sign-off timer read 1.50 ns against the limit of 1 ns. Its repair
+therefore buffered the scan enable for fanout alone, with ``sg13g2_inv_1`` pairs that drove up to 860 um,
+and its slew count at the ECO found nothing. The sign-off run of that layout failed its electrical check on
+14 pins of the scan enable (the runs table, record final-1). The tied pins had the same cause earlier and
+get a tie cell each.
+
+The flow now treats such nets in four steps.
+
+* Placement marks the scan enable's net so that no repair buffers it.
+* After global placement the flow builds the scan enable's tree of the flops as it builds the reset trees:
+  the flops' test-enable pins in clusters of at most eight by location, each buffer sized from its load,
+  the top beside the port, and the tree's nets and buffers kept from later repair. The buffers must be kept
+  as well as the nets, since repair sized a tree that no timing check reaches down to ``sg13g2_buf_1``.
+* The clock gates' test enables stay on the port until the clock tree stage, which moves gates, and get a
+  tree of their own there, after the stage's repairs. A single tree built at placement left a leaf with a
+  gate 1,175 um away, 0.3 pF of wire and 1.1 ns of slew. A single tree built at the clock tree stage for
+  every pin met the limit, but its 937 buffers, legalized among the repaired cells, took the routed slack
+  from +0.95 to +0.39 ns and left the placement estimate 1.28 ns optimistic.
+* The finishing stage lifts the case analysis on ``::flow(constant_ports)`` and fails on any slew over the
+  limit. On the layout of commit b447c06 it found 13 pins over, which is the check seen to fail.

@@ -83,6 +83,13 @@ repair_timing -hold -hold_margin $::flow(hold_margin)
 set_dont_use $hold_cells
 puts "flow: hold repair took [expr {[clock seconds] - $start}] s"
 
+# Build the scan enable's tree of the clock gates where the tree builder has put them
+# Built at placement with the flops' tree, it left a leaf with a gate that had moved by 1,175 um, 0.3 pF of
+# wire and 1.1 ns of slew.
+build_scan_enable_tree gates
+global_connect
+report_net_fanout $::flow(scan_enable)
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -112,6 +112,20 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_clock_skew -digits 3
 check_constrained
 
+# Check slew on the nets that the modes hold constant
+# The layout tool's timer gives a net that case analysis holds constant no slew, so neither its repair nor its
+# count sees one, while the sign-off timer judges every net. The case analysis on the block's test ports is
+# lifted here, last, and every slew over the limit fails the stage.
+foreach port $::flow(constant_ports) {
+    unset_case_analysis [get_ports $port]
+}
+set constant_slews [sta::max_slew_violation_count]
+puts "flow: $constant_slews slew violations with the case analysis on [join $::flow(constant_ports) {, }] lifted"
+if {$constant_slews} {
+    report_check_types -max_slew -violators
+    flow_fail "$constant_slews slew violations on nets that case analysis holds constant"
+}
+
 # Write the constraints of each mode as timed on this layout
 foreach sdc [lsort [glob [file join [file dirname $::flow(sdc)] *.sdc]]] {
     set mode [file rootname [file tail $sdc]]

@@ -19,6 +19,10 @@ foreach inst [get_cells -filter "ref_name =~ sg13g2_tie*"] {
     }
 }
 
+# Keep repair off the scan enable, whose trees are built by plan
+# The timing-driven placement's repair keeps its buffers, and on this net it strung pairs of sg13g2_inv_1.
+set_dont_touch [get_nets -of_objects [get_ports $::flow(scan_enable)]]
+
 # Place globally
 set options [list -density $::flow(density)]
 if {$::flow(timing_driven)} {
@@ -29,19 +33,18 @@ global_placement {*}$options
 # Stitch the scan chains by location
 stitch_scan_chains [file join $::flow(run) 3_place.chains]
 
-# Build the reset trees
+# Build the reset trees and the scan enable's tree of the flops
 build_reset_trees
+build_scan_enable_tree flops
 
 # Put a buffer between every switching port and the logic
 buffer_ports -inputs -outputs
 
-# Repair slew, capacitance and fanout, which gives scan enable and the resets their buffer trees
+# Repair slew, capacitance and fanout
 # Routed wires came out up to 26% slower than this estimate on the reset trees, so the repair aims 30% low.
 estimate_parasitics -placement
 repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(cap_margin)
 global_connect
-
-report_net_fanout $::flow(scan_enable)
 
 # Report and check
 estimate_parasitics -placement

@@ -44,7 +44,8 @@ proc drop_planned_arrivals {} {
 # Each net whose driver is logic and that reaches, through buffers, more asynchronous reset pins than the
 # fanout limit gets a tree built once, in clusters of at most the fanout limit by recursive halving, with each
 # level's buffer sized from its load. Placement's buffers on those nets are taken out first. Repair then
-# leaves the trees alone, since its own rebuffering strung chains of the smallest buffer along them.
+# leaves the trees' nets and buffers alone, since its own rebuffering strung chains of the smallest buffer along
+# them, and it sized the buffers of a tree that no timing check reaches down to sg13g2_buf_1.
 proc build_reset_trees {} {
     set block [flow_block]
     set roots {}
@@ -54,17 +55,64 @@ proc build_reset_trees {} {
         if {$driver eq ""} continue
         set master [[$driver getInst] getMaster]
         if {[string match $::flow(tie_pattern) [$master getName]] || [string match $::flow(buffer_pattern) [$master getName]]} continue
-        if {[count_reset_pins $net] > $::flow(max_fanout)} {
+        if {[count_tree_pins $net $::flow(reset_pin)] > $::flow(max_fanout)} {
             lappend roots $net
         }
     }
-    set ::flow(reset_tree_nets) {}
+    set ::flow(tree_nets) {}
+    set ::flow(tree_cells) {}
     foreach net $roots {
-        set sinks [collapse_buffers $net $net]
-        build_tree $net $sinks
+        set sinks [collapse_buffers $net $net $::flow(reset_pin)]
+        build_tree $net $sinks reset
     }
-    foreach name $::flow(reset_tree_nets) {
+    foreach name $::flow(tree_nets) {
         set_dont_touch [get_nets $name]
+    }
+    foreach name $::flow(tree_cells) {
+        set_dont_touch [get_cells $name]
+    }
+}
+
+# Build the scan enable's buffer trees by location, in the same way
+# Both modes hold the scan enable constant by case analysis, and the layout tool's timer then gives its net no
+# slew, so that repair buffered it for fanout alone: on the routed layout of commit b447c06 an
+# sg13g2_inv_1 drove 860 um of it, and the sign-off timer read 1.50 ns of slew against the limit of 1 ns.
+# Placement keeps repair off the port's net. The flops' tree is built after global placement. The clock
+# gates' test enables stay on the port until the clock tree stage, which moves gates (one by 1,175 um), and
+# get a tree of their own there. The port then drives the two trees' top buffers alone.
+proc build_scan_enable_tree {part} {
+    set net [[[flow_block] findBTerm $::flow(scan_enable)] getNet]
+    $net setDoNotTouch 0
+    set ::flow(tree_nets) {}
+    set ::flow(tree_cells) {}
+    set base [string map {/ _ . _ [ _ ] _ $ _} [$net getName]]
+    if {$part eq "flops"} {
+        set sinks {}
+        foreach iterm [collapse_buffers $net $net *] {
+            if {[string match $::flow(clock_gate_pattern) [[[$iterm getInst] getMaster] getName]]} {
+                $iterm connect $net
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        build_tree $net $sinks "scan enable" ${base}_tree
+    } else {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [string match $::flow(clock_gate_pattern) [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+        foreach iterm $sinks {
+            $iterm disconnect
+        }
+        build_tree $net $sinks "scan enable of the clock gates" ${base}_gate_tree
+    }
+    foreach name $::flow(tree_nets) {
+        set_dont_touch [get_nets $name]
+    }
+    foreach name $::flow(tree_cells) {
+        set_dont_touch [get_cells $name]
     }
 }
 
@@ -77,37 +125,38 @@ proc net_driver {net} {
     return ""
 }
 
-# Count the reset pins that a net reaches through buffers
-proc count_reset_pins {net} {
+# Count the pins of the given name, or any pins for *, that a net reaches through buffers
+proc count_tree_pins {net pin} {
     set count 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq $::flow(reset_pin)} {
+        if {[string match $::flow(buffer_pattern) [[$inst getMaster] getName]]} {
+            incr count [count_tree_pins [[$inst findITerm $::flow(tree_output)] getNet] $pin]
+        } elseif {[string match $pin [[$iterm getMTerm] getName]]} {
             incr count
-        } elseif {[string match $::flow(buffer_pattern) [[$inst getMaster] getName]]} {
-            incr count [count_reset_pins [[$inst findITerm $::flow(tree_output)] getNet]]
         }
     }
     return $count
 }
 
-# Take out the buffers on a reset net, return its reset pins, and move its other loads onto the root net
-proc collapse_buffers {net root} {
+# Take out the buffers on a net, return its pins of the given name (any pins for *), and move its other loads
+# onto the root net
+proc collapse_buffers {net root pin} {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq $::flow(reset_pin)} {
-            lappend sinks $iterm
-        } elseif {[string match $::flow(buffer_pattern) [[$inst getMaster] getName]]} {
+        if {[string match $::flow(buffer_pattern) [[$inst getMaster] getName]]} {
             set branch [[$inst findITerm $::flow(tree_output)] getNet]
-            lappend sinks {*}[collapse_buffers $branch $root]
+            lappend sinks {*}[collapse_buffers $branch $root $pin]
             foreach load [$branch getITerms] {
                 $load disconnect
             }
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $branch
+        } elseif {[string match $pin [[$iterm getMTerm] getName]]} {
+            lappend sinks $iterm
         } elseif {$net ne $root} {
             $iterm disconnect
             $iterm connect $root
@@ -121,17 +170,20 @@ proc collapse_buffers {net root} {
     return $sinks
 }
 
-proc build_tree {net sinks} {
+proc build_tree {net sinks kind {prefix ""}} {
     set block [flow_block]
-    set base [string map {/ _ . _ [ _ ] _ $ _} [$net getName]]
+    if {$prefix eq ""} {
+        set prefix [string map {/ _ . _ [ _ ] _ $ _} [$net getName]]_tree
+    }
     set points [lmap iterm $sinks {
         set box [[$iterm getInst] getBBox]
         list $iterm [$box xCenter] [$box yCenter]
     }]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-        }
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+        set box [[$driver getInst] getBBox]
+    } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
     }
     set root_x [$box xCenter]
     set root_y [$box yCenter]
@@ -149,7 +201,7 @@ proc build_tree {net sinks} {
                 set y $root_y
             }
             set master [tree_buffer $group $x $y]
-            set name ${base}_tree_${level}_[incr buffers]
+            set name ${prefix}_${level}_[incr buffers]
             set inst [odb::dbInst_create $block $master $name]
             $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $inst setPlacementStatus PLACED
@@ -162,14 +214,15 @@ proc build_tree {net sinks} {
                 $iterm connect $branch
             }
             [$inst findITerm $::flow(tree_output)] connect $branch
-            lappend ::flow(reset_tree_nets) [$branch getName]
+            lappend ::flow(tree_nets) [$branch getName]
+            lappend ::flow(tree_cells) $name
             lappend next [list [$inst findITerm $::flow(tree_input)] $x $y]
         }
         set points $next
     }
     [lindex $points 0 0] connect $net
-    lappend ::flow(reset_tree_nets) [$net getName]
-    puts "flow: reset net [$net getName] has a tree of $buffers buffers in $level levels over [llength $sinks] pins"
+    lappend ::flow(tree_nets) [$net getName]
+    puts "flow: $kind net [$net getName] has a tree of $buffers buffers in $level levels over [llength $sinks] pins"
 }
 
 # Halve a group of points across its longer side until each part holds at most limit points

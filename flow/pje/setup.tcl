@@ -37,6 +37,8 @@ set ::flow(scan_map) {
 set ::flow(flop_pattern) {sg13g2_*df*}
 set ::flow(tie_pattern) {sg13g2_tie*}
 set ::flow(scan_enable) scan_en
+# Test ports that the modes hold constant by case analysis; the finishing stage checks their nets' slews
+set ::flow(constant_ports) {scan_en scan_mode}
 set ::flow(scan_in) scan_in
 set ::flow(scan_out) scan_out
 set ::flow(scan_chains) {
