@@ -67,10 +67,11 @@ First review
      - A 30 um gap between the outer and inner bank of each row.
      - first global route, congestion map and layer use per gap
      - met in run route-1: no global-route overflow and no routing violation. Layer use measured by
-       ``scripts/channel_use.tcl`` in run lead1, and these figures are from that run: the gaps use at
-       most 6.4% of a layer's tracks (Metal4, banks 3 and 7) and carry at most nine nets, so the outer
-       banks' read bits do not climb in them. The channels use at most 13.9% (north), 23.8%
-       (south-west) and 21.7% (south-east), each on Metal4.
+       ``scripts/channel_use.tcl`` on the closing layout, run final-2 (commit b975a92): the west gaps carry
+       54 and 59 nets, up to 13.4% of Metal4 and 3.7% of Metal5, the east gaps 1 and 31 nets, up to 5.4% of
+       Metal4, so only some of the outer banks' wiring climbs in them. The channels use at most 42.0%
+       (north), 44.0% (south-west) and 13.1% (south-east), each on Metal4. The channel use record gives
+       every layer and the earlier run lead1.
    * - R8
      - The outline's spare width was 74 um, and the rows fit at 46% only above about 0.53 mm2 of
        cells.

@@ -606,6 +606,11 @@ on the extracted wires at both corners.
      - not measured
      - not measured
      - +1.144 (sign-off, slow corner)
+   * - final-2
+     - commit b975a92
+     - -0.294, none over 0.291 (pessimistic on every endpoint)
+     - 0.044, none over
+     - +0.773 (flow, slow view)
 
 Margins by path class
 ---------------------

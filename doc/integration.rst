@@ -3,8 +3,9 @@ Integration notes
 
 IGNIMBRITE-PJE is a hard block of the printer SoC. It sits between the DCT and quantizer stage to the
 north and the bus matrix and DMA to the south. You connect two streams, one AHB-Lite slave port, two
-clocks with their resets, the scan ports and the supplies. The figures below come from run views-1, a build
-from a clean checkout of commit fd22049, unless another run is named.
+clocks with their resets, the scan ports and the supplies. The figures below come from run final-2, a build
+from a clean checkout of commit b975a92 with its whole sign-off, unless another run is named. The outline,
+pins and supply connection did not change from run views-1 (commit fd22049).
 
 Outline
 -------
@@ -67,8 +68,8 @@ model, so they hold at every corner.
 Port        Frequency  Least high and low pulse (ns)    Model's minimum  Use
                                                         period (ns)
 =========== ========== ================================ ================ ==============
-``clk``     103 MHz    0.651, 0.490                     8.958            core, streams
-``hclk``    80 MHz     0.277, 0.354                     6.320            AHB slave
+``clk``     103 MHz    0.650, 0.494                     8.935            core, streams
+``hclk``    80 MHz     0.385, 0.461                     6.935            AHB slave
 =========== ========== ================================ ================ ==============
 
 ``rst_n`` resets the core and ``hresetn`` the AHB protocol logic. Both are active low, assert
@@ -78,8 +79,9 @@ of each reset in every cycle of an AHB transfer is given in IGNIMBRITE-PJE inter
 
 The block bounds the assertion of ``rst_n`` to one ``clk`` period and of ``hresetn`` to one ``hclk``
 period, from its port to the last register and without clock latency. Inside the block that path takes,
-with the recovery check and an ``sg13g2_buf_4`` driving the port, 1.155 ns from ``rst_n`` and 0.431 ns from
-``hresetn`` at the slow corner.
+with the recovery check and an ``sg13g2_buf_4`` driving the port, 1.865 ns from ``rst_n`` and 0.451 ns from
+``hresetn`` at the slow corner (the period less the slack of that bound, read on the routed block of
+final-2 with its slow SPEF).
 
 Each clock's insertion delay inside the block, from the port to the register clock pins, is given by the
 models as a clock tree path. Balance your tree to it.
@@ -87,11 +89,13 @@ models as a clock tree path. Balance your tree to it.
 ====== ================= ================= =================
 Clock  Slow (ns)         Typical (ns)      Fast (ns)
 ====== ================= ================= =================
-clk    1.39 to 1.66      0.89 to 1.09      0.60 to 0.75
-hclk   0.73 to 0.76      0.47 to 0.50      0.32 to 0.35
+clk    1.51 to 1.86      0.98 to 1.20      0.67 to 0.82
+hclk   1.73 to 1.78      1.07 to 1.13      0.71 to 0.76
 ====== ================= ================= =================
 
-These are the models' values at an ideal input slew and without derates.
+These are the models' values at an ideal input slew and without derates. ``hclk`` has a chain of
+``sg13g2_buf_2`` at its root, which brings its mean insertion to that of ``clk``, so that the two clocks
+arrive together in shift mode.
 
 Port timing
 -----------

@@ -102,6 +102,74 @@ straight into the band instead, so the gaps are left almost empty.
 The reference layout of commit deb0845 (``build/ref_pje``) has the same regions and gives a worst of
 27.5% (south-west channel, Metal4), with the gaps at most 1.5% (Metal4, banks 4 and 0).
 
+Closing layout, run final-2
+---------------------------
+
+``make measures`` on the layout of commit b975a92 (run final-2; the DEF is the same in the working build
+that measured it and in the clean build of the sign-off) gave the same regions to the 0.01 um and::
+
+   channel_use: 49782 routed signal nets, 3798830 um of wire in the block
+   FIGURE channel_use_worst 44.0 south-west Metal4
+
+.. list-table:: Use of each layer's tracks, and nets with wire in the region, run final-2
+   :header-rows: 1
+
+   * - Region
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - Nets
+   * - Gap, banks 4 and 0
+     - 1.6%, 8
+     - 0.1%, 11
+     - 13.4%, 58
+     - 3.7%, 59
+     - 59
+   * - Gap, banks 1 and 5
+     - 1.2%, 6
+     - 0.1%, 6
+     - 5.4%, 30
+     - 1.5%, 31
+     - 31
+   * - Gap, banks 6 and 2
+     - 1.7%, 11
+     - 0.3%, 13
+     - 12.8%, 54
+     - 3.5%, 54
+     - 54
+   * - Gap, banks 3 and 7
+     - 0.0%, 0
+     - 0.0%, 0
+     - 0.0%, 1
+     - 0.0%, 1
+     - 1
+   * - North channel
+     - 8.3%, 46
+     - 11.7%, 92
+     - 42.0%, 71
+     - 3.8%, 23
+     - 105
+   * - South-west channel
+     - 5.6%, 59
+     - 12.8%, 130
+     - 44.0%, 130
+     - 9.4%, 71
+     - 186
+   * - South-east channel
+     - 3.3%, 33
+     - 3.8%, 64
+     - 13.1%, 61
+     - 3.6%, 39
+     - 96
+
+The closing layout uses the channels about twice as much as lead1 did: Metal4 is 42.0% used in the north
+channel and 44.0% in the south-west, against the half of the tracks that the floorplan sizes for. The two
+west gaps now carry 54 to 59 nets each on Metal4 and Metal5, up to 13.4% of Metal4, and the east gaps
+1 and 31 nets. So the gaps take some of the outer banks' wiring on the west side and little on the east,
+and review finding R7's reason for them holds only in part. The sign-off run final-1 of the layout of
+b447c06 gave a worst of 47.6% (north channel, Metal4).
+
 Cross-check and failing inputs
 ------------------------------
 
@@ -132,5 +200,5 @@ Not checked
 
 The regions stop at the macro edges, so wiring in the macro halos above the band and beside the
 channels' pins in the band is not counted. The use is a share of the tracks, not of the tracks free
-of pin access and blockages. Layer use was not measured on a closing layout, and the script is not
-yet called by ``make measures``.
+of pin access and blockages. The cross-check above was made on lead1 only. ``make measures`` runs the
+script on every finished layout.

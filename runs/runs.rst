@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design, at the slow corner with the placement margin of
-0.40 ns, 5% derates and scan flops in. WNS and TNS are for ``clk``; ``hclk`` is given in the record.
+Each row is one run of the flow on the full design, at the slow corner with the placement margin that
+its record gives (0.40 ns up to lead1), 5% derates and scan flops in. WNS and TNS are for ``clk``; ``hclk`` is given in the record.
 Overflow is the global-route estimate's count of congested places at placement. Area is the
 standard-cell area after the scan swap. A dash marks a stage not reached.
 
@@ -89,6 +89,26 @@ standard-cell area after the scan swap. A dash marks a stage not reached.
      - none
      - 0
      - 777,993
+   * - lead8, final-1
+     - b447c06 (flow of 3edfd77)
+     - sign-off: SIGNOFF FAIL (electrical)
+     - 33,003
+     - +0.950 (flow), +1.336 (sign-off)
+     - 0
+     - +0.099 (flow), +0.116 (sign-off, fast)
+     - 991 places at placement, none at global route
+     - 0 (KLayout)
+     - 803,262
+   * - final-2
+     - b975a92
+     - sign-off: see its record
+     - 33,003
+     - +0.773 (flow)
+     - 0
+     - +0.087 (flow)
+     - 890 places at placement, none at global route
+     - 0
+     - 806,044
 
 Records
 -------
@@ -338,3 +358,60 @@ Lead2 is the same flow with the placement margin at the 1.10 ns that lead1 measu
 placement read -0.230 ns against the goal of -0.485 ns, and the routed ``clk`` slack was +0.907 ns. Its slack
 correlation passed in both modes, -0.142 ns at placement and 0.240 ns after the tree (see the slack
 correlation record). Both runs took about five minutes from synthesis to views.
+
+lead5 to lead8
+~~~~~~~~~~~~~~
+
+These runs set the stage margins on the flow with the plans of lead1 (clock gate lead, reset trees, the
+``hclk`` delay), every mode loaded before the trees and the hold margin of the tree stage; the flow guide's
+tables give each run's measured needs. Their build folders were not kept.
+
+* lead5, placement margin 1.10 ns and tree margin 0.20 ns: optimism 0.636 ns at placement
+  (``u_block_buf.block_data[678]``) and 0.301 ns after the tree, about 400 hold cells in the ECO. Need at
+  placement 1.45 ns.
+* lead6, lead5 with the post-placement repairs run with ``-skip_size_down``: 2.55 ns of optimism at placement.
+  Taken back out.
+* lead7, margins 1.45 and 0.25 ns and hold repaired to 0.15 ns at the tree stage: 2,386 hold cells at the tree
+  stage and 190 in the ECO, optimism 0.210 ns at placement and 0.303 ns after the tree. Need after the tree
+  0.26 ns, so the margin went to 0.30 ns (3edfd77).
+* lead8, the flow of 3edfd77: routed ``clk`` slack +0.950 ns, slack correlation -0.183 ns at placement and
+  0.181 ns after the tree in both modes, wire delay 21.1% within 10% on the worst layer.
+
+final-1
+~~~~~~~
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit b447c06 built the layout of
+lead8 again (the same DEF) and ran the whole sign-off, which ended SIGNOFF FAIL with 28 checks passed.
+Electrical failed::
+
+   fail slew/func/slow_1p08V_125C: 13 pins over; worst u_block_buf.block_data[4]$_DFF_P_/SCE 1.505 ns (at most 1), ...
+   fail slew/shift/slow_1p08V_125C: 13 pins over; worst u_block_buf.block_data[4]$_DFF_P_/SCE 1.505 ns (at most 1), ...
+
+Setup slack was +1.336 ns, hold +0.116 ns, power 14.095 mW, and DRC alone took 42 minutes. The project's
+own checks gave X CHECK PASS, 16 of 16 chains, wire delay 21.1% (FAIL, listed), slack optimism 0.181 ns,
+channel use 47.6% (north channel, Metal4), the floorplan check and the views check (0.0462 ns inside).
+
+The 13 pins are on the scan enable. The layout tool read that net with no slew at all, because both modes
+hold ``scan_en`` by case analysis, so its repair had buffered it for fanout alone, with ``sg13g2_inv_1``
+pairs of which one drove 860 um. Lifting the case analysis in a session on the same layout showed the same
+13 pins. The record written by this run was not kept, since the layout changed.
+
+scan-enable trials
+~~~~~~~~~~~~~~~~~~
+
+Runs of the flow in the working tree after final-1, each judged by the finishing stage's new check (slew
+with the case analysis lifted) and not committed:
+
+* One tree at placement over every load: the placement's own repair had already strung inverter pairs,
+  which the tree did not take out (15 pins over). With the net kept from that repair, 937 buffers over
+  6,544 pins, but the tree stage's repair sized the untimed upper levels down to ``sg13g2_buf_1`` (171
+  pins over, up to 3.99 ns). With the buffers kept too, 36 pins over, up to 1.18 ns, on leaves holding a clock
+  gate that the tree builder had moved, one by 1,175 um.
+* One tree at the tree stage over every load: no pin over, and ``signoff run --only electrical,slack``
+  passed, but the 937 buffers legalized among repaired cells took routed ``clk`` slack to +0.387 ns and
+  left the placement estimate 1.276 ns optimistic on 17 endpoints.
+* The flops' tree at placement (925 buffers in 5 levels over 6,460 pins) and the clock gates' tree at the tree
+  stage (14 buffers in 3 levels over 84 pins), committed as b975a92: no pin over, routed ``clk`` slack
+  +0.773 ns, and ``signoff run --only electrical,slack,constrained,placement,structure`` passed. The slack
+  correlation was -0.294 ns at placement and 0.044 ns after the tree, wire delay 17.2%.
+

@@ -389,6 +389,49 @@ shift clock, and one scan output timed by its budget. The margin of 1.10 ns at p
 design about 0.4 ns of clk slack against the goal of -0.485 ns (detailed placement -0.230 ns in lead2) and
 left the routed slack at +0.907 ns.
 
+Closing layout
+--------------
+
+Lead8 (the flow of 3edfd77, margins 1.45 and 0.30 ns) and final-2 (commit b975a92, which adds the planned
+scan enable trees) were measured with the same script. The final-2 figures come from ``make measures`` on a
+working build whose DEF is the same as the clean build of the sign-off run.
+
+.. list-table:: Optimism on the 1,000 worst routed endpoints (ns)
+   :header-rows: 1
+
+   * - Figure
+     - lead8
+     - final-2
+   * - routed clk slack of the 1,000, functional mode
+     - from 0.950
+     - 0.773 to 3.043
+   * - placement, functional mode
+     - -0.183 (none over)
+     - -0.294 (none over)
+   * - after the tree, functional mode
+     - 0.181
+     - 0.035
+   * - placement, shift mode
+     - -0.183 (none over)
+     - -0.730 (none over)
+   * - after the tree, shift mode
+     - 0.181
+     - 0.044 (``scan_out[2]``)
+
+Final-2 ends::
+
+   slack_correlation: func mode, 4_detail_place worst optimism -0.294 ns, 0 endpoints over 0.291 ns
+   slack_correlation: func mode, 5_cts worst optimism 0.035 ns, 0 endpoints over 0.291 ns
+   slack_correlation: shift mode, 4_detail_place worst optimism -0.730 ns, 0 endpoints over 0.291 ns
+   slack_correlation: shift mode, 5_cts worst optimism 0.044 ns, 0 endpoints over 0.291 ns
+   FIGURE slack_optimism_worst 0.044 ns
+   PASS
+
+At placement every one of the 1,000 endpoints is now pessimistic, by 0.29 ns at least in the functional mode:
+the margin of 1.45 ns was set on lead5, and the estimate after detailed placement reads -0.816 ns on
+``clk`` against the flow's goal of -0.485 ns, which the flow reports as missed. A lower margin was not tried
+on the closing flow.
+
 Not checked
 -----------
 

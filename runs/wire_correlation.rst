@@ -311,6 +311,25 @@ neighbours, and that the estimate's tree is not the router's. Neither an estimat
 nor a layout that has no room to space the long nets apart reaches 90% within 10%. The best figure remains
 that of ``corr`` (25.4%), and the row stays in the pending list.
 
+Closing layout
+--------------
+
+On the closing layout of run final-2 (commit b975a92) the same script gave::
+
+   wire_correlation: groute estimate against extraction, nets of 200.0 um or more by main layer
+   layer      nets   in 10%   median      5th     95th  median ps
+   Metal2       46    39.1%    0.985    0.687    1.533        6.1
+   Metal3     1072    17.2%    0.912    0.489    1.685       14.9
+   Metal4      758    31.0%    0.904    0.579    1.366        9.4
+   Metal5     2560    27.6%    0.973    0.552    1.432       22.3
+   all        4436    25.8%    0.949    0.530    1.508
+   wire_correlation: worst layer at global route 17.2% within 10%, placement 8.4%, target 90%
+   FIGURE wire_delay_within_10pct 17.2%
+   FAIL
+
+The medians stay within 10% of 1 at global route and the spread is as wide as before, so the picture above
+holds on the closing layout. The row stays in the pending list with the best figure of 25.4%.
+
 Not checked
 -----------
 
