@@ -53,9 +53,9 @@ VSS    57.98 + 75.6 k, k = 0 to 50                51
 Connect the block from your TopMetal2 grid, with horizontal TopMetal2 straps across the block and
 TopVia2 arrays where they cross the TopMetal1 straps. The block has no TopMetal2 shape of its own.
 
-The static drop inside the block is 0.050% on ``VDD`` and 0.052% on ``VSS`` (sign-off run signoff-3), at
-the workload's 14.55 mW at the typical corner, with the supplies ideal at the TopMetal1 pins. The static
-drop limit is 3% on each rail, so the block takes 1.7% of that budget and leaves 2.95% of the supply for
+The static drop inside the block is 0.080% on ``VDD`` and 0.065% on ``VSS`` (sign-off run final-2), at
+the workload's 14.38 mW at the typical corner, with the supplies ideal at the TopMetal1 pins. The static
+drop limit is 3% on each rail, so the block takes 2.7% of that budget and leaves 2.92% of the supply for
 your grid, bumps and package up to its TopMetal1 pins.
 
 Clocks and resets
@@ -163,13 +163,13 @@ fast         1.32 V   -40 C         typical extraction, capacitance 12% down
 Time the block's instance with propagated clocks and with 5% early and late derates on cell and net delays,
 as the block's own sign-off does. Under those conditions the setup, hold and clock-to-output of one port of
 every interface agreed with flat timing of the routed block within 5% or 50 ps at all three corners, the
-closest 44.5 ps inside that limit (run views-1). Without the derates the models' clock-to-output is about
+closest 47.0 ps inside that limit (run final-2). Without the derates the models' clock-to-output is about
 5% off at the slow corner (late values short, early values long). With ideal clocks the insertion delay
 above is left out entirely.
 
 The models leave out the following:
 
-* Clock uncertainty. The block was signed off with 0.292 ns (``clk``) and 0.375 ns (``hclk``) for setup and
+* Clock uncertainty. The block's sign-off runs used 0.292 ns (``clk``) and 0.375 ns (``hclk``) for setup and
   0.05 ns for hold, and your constraints must set your own.
 * Shift mode. The models are written in functional mode, so ``scan_en`` and ``scan_mode`` have no arcs.
   Time shift mode flat, with the netlist, the SPEF of each corner and ``pje_top_shift.sdc``.

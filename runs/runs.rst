@@ -101,11 +101,11 @@ standard-cell area after the scan swap. A dash marks a stage not reached.
      - 803,262
    * - final-2
      - b975a92
-     - sign-off: see its record
+     - sign-off: SIGNOFF PASS
      - 33,003
-     - +0.773 (flow)
+     - +0.773 (flow), +1.207 (sign-off)
      - 0
-     - +0.087 (flow)
+     - +0.087 (flow), +0.105 (sign-off, fast)
      - 890 places at placement, none at global route
      - 0
      - 806,044
@@ -414,4 +414,58 @@ with the case analysis lifted) and not committed:
   stage (14 buffers in 3 levels over 84 pins), committed as b975a92: no pin over, routed ``clk`` slack
   +0.773 ns, and ``signoff run --only electrical,slack,constrained,placement,structure`` passed. The slack
   correlation was -0.294 ns at placement and 0.044 ns after the tree, wire delay 17.2%.
+
+final-2
+~~~~~~~
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit b975a92 rebuilt the technology
+set-up, every stage to GDS and the views (the same DEF as the working build of the scan-enable trials), and
+ran the whole sign-off, ``make measures`` and ``make check_views`` in about 55 minutes, 47 of them in the
+sign-off command's DRC. The sign-off ended::
+
+   PASS  electrical   19 of 19 items passed, 98 s
+   PASS  slack        39 of 39 items passed, 101 s
+   PASS  drc          3 of 3 items passed, 2792 s
+   figures: ... cell_area_um2=8.0604e+05 wire_length_um=3.7865e+06 power_mw=14.384 period_ns=9.708 setup_slack_ns=1.2072 hold_slack_ns=0.10471 ...
+   SIGNOFF PASS pje: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst setup was +1.207 ns (functional mode, slow corner, into the block buffer's skid gate enable) and worst
+hold +0.105 ns (fast corner, ``scan_in[15]`` into the AHB reset synchronizer's scan input). The static drop was
+0.080% on ``VDD`` and 0.065% on ``VSS``, LVS compared 108,211 instances, and 862 KLayout rules found nothing.
+Mutants stayed at 29 of 30 and 18 of 20, with survivors 22, 90 and 108. The run wrote ``runs/signoff.csv``.
+
+The project's own checks gave X CHECK PASS, 16 of 16 chains, slack optimism 0.044 ns, channel use 44.0%
+(south-west, Metal4), the floorplan check and the views check (0.0470 ns inside the limit), and one miss:
+wire delay 17.2% within 10% on the worst layer, against 90%, which is the listed pending row. The make
+target therefore ended with status 1, and the block is not signed off. The excerpt is ``runs/final-2.txt``.
+
+Before and after the scan-enable fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final-1 (b447c06)
+     - final-2 (b975a92)
+   * - sign-off verdict
+     - SIGNOFF FAIL, electrical
+     - SIGNOFF PASS
+   * - slew pins over 1 ns (slow corner, each mode)
+     - 13
+     - 0
+   * - setup, hold (ns)
+     - +1.336, +0.116
+     - +1.207, +0.105
+   * - cell area (um2), wire (m)
+     - 803,262, 3.72
+     - 806,044, 3.79
+   * - power (mW)
+     - 14.095
+     - 14.384
+   * - slack optimism (ns)
+     - 0.181
+     - 0.044
+   * - wire delay within 10%, worst layer
+     - 21.1%
+     - 17.2%
 
