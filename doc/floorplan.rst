@@ -122,7 +122,10 @@ every flop is still stitched, the stage says so, and ``make check_floorplan`` re
 
 No chain ends on a flop that samples another clock or a constant, which is a synchronizer's first stage. The
 last flop that may end the chain is moved to its end instead. The chain's last output replaces the tie on its
-``scan_out`` port. Repair then gives ``scan_en`` a buffer tree.
+``scan_out`` port. The flow then builds ``scan_en`` a buffer tree of its own over the flops, by location and
+sized by load, and keeps repair off it. The clock gates' test enables get a second tree at the clock tree
+stage, once the tree builder has placed the gates (see the flow guide, section "Nets held constant by the
+modes").
 
 The chain order is written to ``3_place.chains`` in the run folder (``build/pje/3_place.chains`` by
 default). Each chain starts with a line ``chain <i> <clock> <flops>``, followed by its flops one a line in
