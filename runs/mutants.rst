@@ -117,3 +117,98 @@ a failing ``reset_ahb`` run but is now counted as hung: that run reaches its wat
 cycles at about the sign-off's time limit. Gate simulation and a whole sign-off run were not run
 here. If the gate simulation holds ``scan_mode`` at 0, the test-mode reset trial runs as a
 functional reset with stopped clocks and passes in the same way.
+
+Run mutants-4
+-------------
+
+The sign-off's mutant check alone, in an ``--out`` folder of its own, first on commit 158e90b and then
+on commit f85932e, which adds a bench trial (the RTL is unchanged)::
+
+   signoff run signoff/pje.toml --only mutants --out <folder>
+
+Before, in 180 s::
+
+   all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   note: survivor 90 (control): rtl/pje_scan_seq.sv:264: u_scan_seq.pass_start is never reset
+   note: survivor 108 (control): rtl/pje_huff_lookup.sv:198: u_huff_lookup.pk_valid is never reset
+
+After, in 139 s::
+
+   all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   note: survivor 22 (all): rtl/pje_classify.sv:236: '6'(i) < chunk_nbits' stuck at 1 ...
+   note: survivor 90 (control): rtl/pje_scan_seq.sv:264: u_scan_seq.pass_start is never reset
+
+Mutant 108 is now caught by ``test=reset_core,seed=7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - mutants-3
+     - mutants-4
+     - Bar
+   * - all modules
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+     - 26 of 30 (85%)
+   * - control logic
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+     - 14 of 20 (70%)
+
+Both mutants take a register out of the core reset, and neither can show in functional mode. Both
+clocks run during such a reset, and the core stays in reset for two ``clk`` edges after ``rst_n``
+rises, so each register copies a value from cleared logic before the core runs. In test mode
+``scan_mode`` takes ``rst_n`` straight to the registers, so after a reset with both clocks stopped
+the register still holds what it held when the clocks stopped. The trial of mutants-3 stopped the
+clocks between passes, when both registers are low.
+
+Mutant 108 (``u_huff_lookup.pk_valid``, the valid flag after the code-table read) is observable. A
+second trial in ``reset_core`` stops the clocks once 64 bytes of the DC encode pass of scan 0 have
+left. A DC scan sends a code every cycle, so a code is then leaving the code-table read. The trial
+requires that no further byte leaves, that ``STATUS``, ``BUSY_CYCLES`` and ``FIRST_CODE`` read their
+reset values, and that the image and scan that follow come out as in any other run (commit f85932e).
+With the mutant the packer queues a token at the first capture edge that was never sent, and the next
+counting pass never ends::
+
+   reset_core         5.87 s  FAIL
+                   [1076035.588 ns] ERROR pass of scan 0 has not ended
+
+The same run passes on the RTL. The mutant was applied by hand to a copy of the RTL under ``build/``
+and run with ``tb/run_bench.sh reset_core``. The bench's stream monitors see no ``clk`` edge in such a
+reset, so the trial arms the bench's input model again itself.
+
+Mutant 90 (``u_scan_seq.pass_start``) changes no output. A pass start only returns per-pass state to
+the values that the reset has already given it. ``tests/proofs/pass_start.ys`` proves this on the
+flattened RTL (commit 3df7ed2). It compares two copies in which every register on the core reset
+starts from its reset value. Every other register and the SRAM and clock-gate wrappers are cut: what
+they drive is an input that both copies share, and what they take is an output that is compared. The
+core reset and the hclk side's core-ready reset are inputs too. ``pass_start`` is high in one copy and
+low in the other at the first edge after the release. The state after that edge and every output are the same
+in both, so the two designs run alike from then on::
+
+   yosys -s tests/proofs/pass_start.ys
+   SAT proof finished - no model found: SUCCESS!
+
+The proof takes about 2.5 minutes. It was seen to fail twice. With ``u_huff_lookup.pk_valid`` in place
+of ``pass_start``, the packer's write pointer is 1 in one copy and 0 in the other after the edge, and
+``code_err`` differs. With the block buffer's ``read_advance`` set to 0 instead of 1 on a pass start (in
+a copy of the RTL), ``read_advance`` differs. A first version left ``pass_start`` undriven. Yosys tied it
+to x, so the constraints had no solution and the proof passed on both broken inputs. The script now
+gives each copy a free value. The sign-off does not count the mutant as proved equivalent, so it
+stays a survivor in the count.
+
+The new trial lengthens ``reset_core`` from 363 to 448 us of simulated time, since it loads the image
+once more. In repeated runs here ``reset_core`` took 1.3 to 2.3 s before and 1.7 to 2.6 s after, and
+the whole bench 21 to 24 s before and 27 s after, with the machine's load changing between runs.
+
+What was not checked in mutants-4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proof holds for the RTL with the SRAM and clock-gate wrappers as black boxes, and it compares the
+next value of a gated register even when its gate is closed, which can only make it stricter. It was
+not run on a netlist. The trial was not run in gate simulation, and no whole sign-off was run. The
+specification was not changed, because the rule that the trial checks (a reset of 50 ns with both
+clocks stopped in test mode clears the block) is already stated.
