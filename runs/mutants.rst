@@ -122,7 +122,7 @@ Run mutants-4
 -------------
 
 The sign-off's mutant check alone, in an ``--out`` folder of its own, first on commit 158e90b and then
-on commit f85932e, which adds a bench trial (the RTL is unchanged)::
+on commit 662f8f9, which adds a bench trial (the RTL is unchanged)::
 
    signoff run signoff/pje.toml --only mutants --out <folder>
 
@@ -169,7 +169,7 @@ Mutant 108 (``u_huff_lookup.pk_valid``, the valid flag after the code-table read
 second trial in ``reset_core`` stops the clocks once 64 bytes of the DC encode pass of scan 0 have
 left. A DC scan sends a code every cycle, so a code is then leaving the code-table read. The trial
 requires that no further byte leaves, that ``STATUS``, ``BUSY_CYCLES`` and ``FIRST_CODE`` read their
-reset values, and that the image and scan that follow come out as in any other run (commit f85932e).
+reset values, and that the image and scan that follow come out as in any other run (commit 662f8f9).
 With the mutant the packer queues a token at the first capture edge that was never sent, and the next
 counting pass never ends::
 
@@ -182,7 +182,7 @@ reset, so the trial arms the bench's input model again itself.
 
 Mutant 90 (``u_scan_seq.pass_start``) changes no output. A pass start only returns per-pass state to
 the values that the reset has already given it. ``tests/proofs/pass_start.ys`` proves this on the
-flattened RTL (commit 3df7ed2). It compares two copies in which every register on the core reset
+flattened RTL (commit 511330d). It compares two copies in which every register on the core reset
 starts from its reset value. Every other register and the SRAM and clock-gate wrappers are cut: what
 they drive is an input that both copies share, and what they take is an output that is compared. The
 core reset and the hclk side's core-ready reset are inputs too. ``pass_start`` is high in one copy and

@@ -472,7 +472,7 @@ Before and after the scan-enable fix:
 mutants-4
 ~~~~~~~~~
 
-The mutant check alone on commit f85932e caught 29 of 30 mutants over all modules (96.7%) and 19 of 20 in
+The mutant check alone on commit 662f8f9 caught 29 of 30 mutants over all modules (96.7%) and 19 of 20 in
 control logic (95%). A core reset in test mode with the clocks stopped in the middle of an encode pass
 now catches the code-table read's valid flag left out of the reset. ``pass_start`` left out of the reset
 stays, proved to change no state by ``tests/proofs/pass_start.ys`` (see the mutants record).
