@@ -140,7 +140,10 @@ After, in 139 s::
    note: survivor 22 (all): rtl/pje_classify.sv:236: '6'(i) < chunk_nbits' stuck at 1 ...
    note: survivor 90 (control): rtl/pje_scan_seq.sv:264: u_scan_seq.pass_start is never reset
 
-Mutant 108 is now caught by ``test=reset_core,seed=7``.
+Mutant 108 is now caught by ``test=reset_core,seed=7``. The same check with the bench and coverage, repeated on
+commit 4ec770d after these commits were rebased onto the closing flow, gave the same two counts, 16 of 16
+bench items, 99.92% of lines and 98.77% of branches, and the bench figures of run final-2 (18,357 script
+cycles, 34,473 pause cycles).
 
 .. list-table::
    :header-rows: 1
