@@ -109,6 +109,17 @@ standard-cell area after the scan swap. A dash marks a stage not reached.
      - 890 places at placement, none at global route
      - 0
      - 806,044
+   * - release-1
+     - f014aca (layout of b975a92)
+     - release: SIGNOFF PASS, own wire-delay check FAIL
+     - 33,003
+     - +1.207 (sign-off)
+     - 0
+     - +0.105 (sign-off, fast)
+     - 890 places at placement, none at global route
+     - 0 (KLayout)
+     - 806,044
+
 
 Records
 -------
@@ -418,10 +429,10 @@ with the case analysis lifted) and not committed:
 final-2
 ~~~~~~~
 
-``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit b975a92 rebuilt the technology
-set-up, every stage to GDS and the views (the same DEF as the working build of the scan-enable trials), and
-ran the whole sign-off, ``make measures`` and ``make check_views`` in about 55 minutes, 47 of them in the
-sign-off command's DRC. The sign-off ended::
+On a clean clone of commit b975a92, ``make finish views THREADS=4`` rebuilt the technology set-up, every stage
+to GDS and the views in 3 minutes (the same DEF as the working build of the scan-enable trials). ``make signoff
+THREADS=4 SIGNOFF_FLAGS=--record`` then ran the whole sign-off, ``make measures`` and ``make check_views`` in
+49 minutes, 47 of them in the sign-off command's DRC. The sign-off ended::
 
    PASS  electrical   19 of 19 items passed, 98 s
    PASS  slack        39 of 39 items passed, 101 s
@@ -476,3 +487,32 @@ The mutant check alone on commit 662f8f9 caught 29 of 30 mutants over all module
 control logic (95%). A core reset in test mode with the clocks stopped in the middle of an encode pass
 now catches the code-table read's valid flag left out of the reset. ``pass_start`` left out of the reset
 stays, proved to change no state by ``tests/proofs/pass_start.ys`` (see the mutants record).
+
+release-1
+~~~~~~~~~
+
+Release 1.0 was made from a clean clone of commit f014aca, whose layout is that of b975a92 and whose
+``runs/signoff.csv`` holds final-2's figures. ``make signoff THREADS=4`` rebuilt everything and ran the whole
+sign-off, the measures and the views check in 42 minutes. Then ``signoff run signoff/pje.toml --release`` ran
+in the same folder in 9 minutes. Both ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=8.0604e+05 wire_length_um=3.7865e+06 power_mw=14.384 period_ns=9.708 setup_slack_ns=1.2072 hold_slack_ns=0.10471 ...
+   SIGNOFF PASS pje: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check now passed on all 17 figures, so the build repeats exactly. The release run left out the kit's
+extra DRC rules, as it says for a release of over 10,000 cells, and its DRC took 576 s where the first part's
+took 2,347 s with them; both found no violation. The project's own checks of the first part gave the same
+figures as final-2: X CHECK PASS, 16 of 16 chains, slack optimism 0.044 ns, channel use 44.0%, the floorplan
+check and the views check (0.0470 ns inside), and wire delay 17.2% within 10% (FAIL). ``make signoff`` therefore
+ended with status 1.
+
+The sign-off command signs the release off, but the wire-delay correlation target of the requirements is missed,
+so the block is not signed off. The excerpts are ``runs/release-1-make.txt`` and ``runs/release-1.txt``.
+
+ci-4
+~~~~
+
+``.ci/run`` on a clean clone of commit cb07199, with an empty environment apart from ``PATH``, passed in 4
+minutes 28 seconds.
+

@@ -9,31 +9,35 @@ at 103 MHz with ten SRAM macros.
 
 ![Finished layout](doc/layout.png)
 
-## State
+## Release 1.0
 
-**The block is not signed off.** The sign-off command's whole run on the closing layout (run
-`final-2`, commit b975a92) ended SIGNOFF PASS, but one target of the requirements that the command
-does not measure is missed, and the requirements sign a design off only when the project's own
-scripts pass as well:
+Release 1.0 is commit f014aca, whose layout is that of commit b975a92. From a clean checkout of
+f014aca, `make signoff THREADS=4` gave SIGNOFF PASS with every recorded figure repeated, and
+`signoff run signoff/pje.toml --release` then gave SIGNOFF PASS with the release bars (run
+`release-1` in the runs table; excerpts in `runs/release-1-make.txt` and `runs/release-1.txt`).
+
+**The block is not signed off.** The sign-off command passes, but one target of the requirements
+that the command does not measure is missed, and the requirements sign a design off only when the
+project's own scripts pass as well. The miss stands in `signoff/pending`:
 
 | Open item | Figure | Target | Cause |
 |---|---|---|---|
-| Wire-delay correlation (`wire_delay_correlation` in `signoff/pending`) | 17.2% of nets over 200 um within 10% on the worst layer (Metal3) at global route; best 25.4% | 90% on every layer | Coupling is 50 to 68% of a long net's capacitance and follows from its neighbours, and the estimate's tree is not the detailed router's. Three recalibrations of the per-layer RC, the kit's extraction rules as the estimate and a spacing rule on long nets were tried; the medians are within 10% of 1 but the scatter stays (wire delay correlation record). |
+| Wire-delay correlation (`wire_delay_correlation`) | 17.2% of nets over 200 um within 10% on the worst layer (Metal3) at global route; best 25.4% on an earlier run | 90% on every layer | Coupling is 50 to 68% of a long net's capacitance and follows from its neighbours, and the estimate's tree is not the detailed router's. Three recalibrations of the per-layer RC, the kit's extraction rules as the estimate and a spacing rule on long nets were tried. The medians are within 10% of 1, but the scatter stays (wire delay correlation record). |
 
-Everything else that the requirements ask for is met on that layout; the table below gives each
-figure with its run. The hand-off views (`make views`) and the flow's defaults for the next block
-(the flow guide) are in place, and the integration notes tell a chip integrator how to use them.
-Release 1.0 is being made from this layout (runs table, record release-1).
+Everything else that the requirements ask for is met on the release layout, as the table below
+shows. The release carries the hand-off views (`make views`), the flow's defaults for the next
+block with the flow guide, and the integration notes. Commits after f014aca change no RTL and no
+layout: they add a bench trial and a proof for two mutants (run `mutants-4`) and documentation.
 
 The RTL is frozen at commit 03027c3. From then on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
 ## Targets and results
 
-The layout figures come from run `final-2`: `make signoff THREADS=4 SIGNOFF_FLAGS=--record` on a
-clean clone of commit b975a92, which rebuilt every stage and ran the sign-off command, `make
-measures` and `make check_views` (report excerpt in `runs/final-2.txt`, figures in
-`runs/signoff.csv`).
+The layout figures come from run `final-2`: a clean clone of commit b975a92, built with `make
+finish views THREADS=4`, then `make signoff THREADS=4 SIGNOFF_FLAGS=--record`, which ran the
+sign-off command, `make measures` and `make check_views` (report excerpt in `runs/final-2.txt`,
+figures in `runs/signoff.csv`). Run `release-1` repeated every figure from a clean checkout.
 
 | Target | Specification | Measured (final-2) | State |
 |---|---|---|---|
@@ -44,14 +48,14 @@ measures` and `make check_views` (report excerpt in `runs/final-2.txt`, figures 
 | Static IR drop per rail | 3% | 0.080% VDD, 0.065% VSS, supplies ideal at the TopMetal1 pins | met |
 | Outline | die at most 3,750,000 um2 | 3,743,528 um2 (3868.56 x 967.68 um) | met |
 | Starting utilization | 46% | 45.9% | met |
-| Size | about 31,000 cells | 33,003 at synthesis; 30,837 without buffers and ties | 6% over the estimate at synthesis |
+| Size | about 31,000 cells | 33,003 at synthesis; 30,837 without buffers and ties | 6.5% over the estimate at synthesis |
 | Script cycles, ten scans, both passes | under 40,000 | 18,357 (pauses between passes 34,473) | met |
 | First symbol after scan start | within 10 cycles | edge 8 or 9 wherever the first block has a symbol | met |
 | Wire-delay correlation | 90% of nets over 200 um within 10%, per layer | 17.2% on the worst layer at global route | **missed** |
 | Slack correlation, 1,000 worst endpoints, both modes | no more optimistic than routed by 0.291 ns | 0.044 ns after the tree, -0.294 ns (pessimistic) at placement | met |
 | DRC, LVS, antennas | clean | clean (862 KLayout rules; 108,211 instances compared) | met |
 | Coverage | 90% of lines and branches | 99.92% lines, 98.77% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 19 of 20 in control after run `mutants-4` (commit cb07199) | met |
 | Scan | every flop on a chain of at most 600 | 16 chains, shift simulation passes on all 16 | met |
 | Hand-off views | agree with the block | 268 pins; timing within 5% or 50 ps, closest 47.0 ps inside | met |
 
@@ -68,15 +72,16 @@ which `.ci/run` calls after installing what the tests import. It runs the model'
 generated test cases against their generator, an independent decode of every case, the unit
 testbenches, `signoff run signoff/pje.toml --only lock,design,bench,coverage,mutants`, and the flow
 through detailed placement with the equivalence check, the early sign-off and the floorplan check.
-On a clean clone it took about six minutes (runs `ci-2`, `ci-3`).
+On a clean clone of commit cb07199 with an empty environment it took 4 minutes 28 seconds (run
+`ci-4`).
 
 `make finish views` builds the layout, GDS, netlist, abstract, SPEF, SDC per mode and a timing
 model per corner under `build/pje/`. `make signoff` rebuilds all of that and runs the sign-off
 command, the project's own checks (`make measures`: the four-state reset check, the scan shift
 simulation, the two correlations, the channel use and the floorplan check) and the views check
 (`make check_views`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make bench` runs the
-top-level testbench. A clean `make signoff THREADS=4` took about 55 minutes, most of it
-in the sign-off command's DRC.
+top-level testbench. A clean `make signoff THREADS=4` took 42 minutes in run `release-1`, most of
+it in the sign-off command's DRC, and `signoff run signoff/pje.toml --release` 9 more.
 
 Make `build/` a link to a folder outside the checkout if you want runs to survive a clean.
 
@@ -103,8 +108,9 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
   margin of 1.45 ns was set on an earlier flow and a lower one was not tried.
 - The grid has no Metal5 straps over the band, which the plan asked for; the band is fed from
   TopMetal1 through via stacks, and the drop is far within its limit.
-- Three mutants survive (the chunk mask, proved equivalent, and two registers without reset that the
-  bench does not observe), within the specification's bar.
+- Two mutants survive, each with a proof that it changes no output: the chunk mask
+  (`tests/proofs/chunk_mask.ys`) and `pass_start` left out of the reset (`tests/proofs/pass_start.ys`).
+  The sign-off command cannot decide either, so both count as survivors.
 
 ## Documents
 
@@ -126,7 +132,7 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level testbench, unit testbenches in `tb/unit/`, the scan shift bench, the clock-gate model for simulation |
 | `model/` | reference model |
-| `tests/` | the case generator and the cases it writes, and the proofs |
+| `tests/` | the case generator and the cases it writes, and the proofs (`tests/proofs/`) |
 | `constraints/` | SDC by mode |
 | `flow/` | technology set-up and defaults (`flow/tech`), flow library (`flow/lib`), the block's settings (`flow/pje`) |
 | `tools/` | the tool layer |
