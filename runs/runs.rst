@@ -516,3 +516,9 @@ ci-4
 ``.ci/run`` on a clean clone of commit cb07199, with an empty environment apart from ``PATH``, passed in 4
 minutes 28 seconds.
 
+
+ci-5
+~~~~
+
+``.ci/run`` on a clean clone of commit b125c11, with an empty environment apart from ``PATH``, passed in 4
+minutes 34 seconds.
