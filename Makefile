@@ -118,6 +118,7 @@ $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.sha256
 	rm -rf $(RUN_DIR)/1_synth_stages
 	SYNTH_OUT=$@ SYNTH_STAGES=$(RUN_DIR)/1_synth_stages $(SYNTH_RUN) > $(RUN_DIR)/1_synth.log 2>&1 \
 		|| { tail -20 $(RUN_DIR)/1_synth.log; exit 1; }
+	@if grep -E "$(SYNTH_LOG_FAILURES)" $(RUN_DIR)/1_synth.log; then rm -f $@; echo "make: synthesis skipped a constraint"; exit 1; fi
 	@grep -E "^(cells|registers|area|worst slack|total negative slack|cpu) " $(RUN_DIR)/1_synth.log
 
 # Floorplan, scan flops and power grid

@@ -27,7 +27,10 @@ set_timing_derate -late 1.05 -net_delay
 # Hold scan shift off, so that every register takes its functional input and clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 # Keep the reset synchronizers in circuit, since the scan_mode bypass serves test alone
-set_case_analysis 0 [get_ports scan_mode]
+# The synthesis view times scan_mode as an input instead (see Resets below).
+if {![info exists ::pje_synthesis_view]} {
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 # Design rules
 set_max_fanout 8 [current_design]
@@ -103,12 +106,23 @@ set_max_delay 9.708 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Resets
-# rst_n asserts asynchronously in both domains and is released through reset synchronizers. Bound its
-# assertion to one clk period, so that both domains enter reset within one cycle of the faster clock.
-set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_n]
-# The release of rst_n is retimed by its synchronizers, so it needs no hold check
-set_false_path -hold -from [get_ports rst_n]
-# hresetn resets the AHB side alone, through its own synchronizer. Bound its assertion to one hclk period.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports hresetn]
-# The release of hresetn is retimed by its synchronizer, so it needs no hold check
-set_false_path -hold -from [get_ports hresetn]
+# Synthesis gates no register whose asynchronous clear depends on a port that is held by case analysis or
+# timed by an exception, and every clear here passes the scan_mode bypass. Its view therefore times rst_n,
+# hresetn and scan_mode as inputs of their clocks, at the budget of the other inputs. The clock gates that it
+# infers are proved equal to the RTL, and the layout and sign-off use the constraints below.
+if {[info exists ::pje_synthesis_view]} {
+    set_input_delay {*}$core_clock -max 3.4 [get_ports {rst_n scan_mode}]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports {rst_n scan_mode}]
+    set_input_delay {*}$bus_clock -max 6.3 [get_ports hresetn]
+    set_input_delay {*}$bus_clock -min 0.0 [get_ports hresetn]
+} else {
+    # rst_n asserts asynchronously in both domains and is released through reset synchronizers. Bound its
+    # assertion to one clk period, so that both domains enter reset within one cycle of the faster clock.
+    set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_n]
+    # The release of rst_n is retimed by its synchronizers, so it needs no hold check
+    set_false_path -hold -from [get_ports rst_n]
+    # hresetn resets the AHB side alone, through its own synchronizer. Bound its assertion to one hclk period.
+    set_max_delay 12.5 -ignore_clock_latency -from [get_ports hresetn]
+    # The release of hresetn is retimed by its synchronizer, so it needs no hold check
+    set_false_path -hold -from [get_ports hresetn]
+}

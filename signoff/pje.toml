@@ -1,10 +1,14 @@
 include = "signoff/pje.limits.toml"
 design = "design.json"
 
+# The run folder of the layout; -D run=FOLDER judges a trial's
+[vars]
+run = "build/pje"
+
 [files]
-synth = "build/pje/1_synth.v"
-def = "build/pje/final.def"
-gds = "build/pje/final.gds"
+synth = "$run/1_synth.v"
+def = "$run/final.def"
+gds = "$run/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

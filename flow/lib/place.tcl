@@ -8,7 +8,8 @@ read_constraints place
 # Give every tied pin a tie cell of its own, and keep repair off the tie nets
 # The kit has no flop without a reset, so flops that need none have RESET_B tied high. The layout tool's timing
 # repair rebuffered one shared tie net into a chain of 11 buffers and inverters across the band, whose far end
-# switched, in the sign-off timer's view, at 1.43 ns. A tie cell per pin needs no repair.
+# switched, in the sign-off timer's view, at 1.43 ns. A tie cell per pin needs no repair, and once the cells
+# are placed, ties are shared among nearby pins on nets that repair leaves alone.
 repair_tie_fanout -separation 0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 0 sg13g2_tielo/L_LO
 # The ties on the scan outputs stay free, since stitching replaces them.
@@ -32,6 +33,9 @@ global_placement {*}$options
 
 # Stitch the scan chains by location
 stitch_scan_chains [file join $::flow(run) 3_place.chains]
+
+# Share the tie cells among nearby pins
+share_tie_cells
 
 # Build the reset trees and the scan enable's tree of the flops
 build_reset_trees

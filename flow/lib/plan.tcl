@@ -225,6 +225,57 @@ proc build_tree {net sinks kind {prefix ""}} {
     puts "flow: $kind net [$net getName] has a tree of $buffers buffers in $level levels over [llength $sinks] pins"
 }
 
+# Let each tie cell drive a cluster of nearby pins
+# Placement gives every tied pin a tie of its own. Once the cells are placed, the ties of each kind are
+# rebuilt for clusters of at most the fanout limit by location, and their nets are kept from repair. Ties on
+# ports stay as they are.
+proc share_tie_cells {} {
+    set block [flow_block]
+    set loads {}
+    set before 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match $::flow(tie_pattern) [$master getName]]} continue
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output $iterm }
+        }
+        if {$output eq ""} continue
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set pin [[$output getMTerm] getName]
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            set box [[$iterm getInst] getBBox]
+            dict lappend loads [list [$master getName] $pin] [list $iterm [$box xCenter] [$box yCenter]]
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr before
+    }
+    set after 0
+    dict for {kind points} $loads {
+        lassign $kind name pin
+        set master [[ord::get_db] findMaster $name]
+        foreach group [split_points $points $::flow(max_fanout)] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+            set inst [odb::dbInst_create $block $master ${name}_shared_[incr after]]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_shared_${after}_net]
+            [$inst findITerm $pin] connect $net
+            foreach point $group {
+                [lindex $point 0] connect $net
+            }
+            $net setDoNotTouch 1
+        }
+    }
+    puts "flow: $before tie cells shared out as $after, each over at most $::flow(max_fanout) pins"
+}
+
 # Halve a group of points across its longer side until each part holds at most limit points
 proc split_points {points limit} {
     if {[llength $points] <= $limit} {

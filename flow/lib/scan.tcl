@@ -59,6 +59,37 @@ proc swap_scan_flops {} {
     puts "scan: swapped $count flops for their scan twins"
 }
 
+# Put the scan enable on the test enable of every clock gate that synthesis tied off
+# Gates that synthesis infers have their test enable tied low, and scan shift needs them open.
+proc connect_gate_test_enables {} {
+    set block [flow_block]
+    set enable [port_net $::flow(scan_enable)]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $::flow(clock_gate_pattern) [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm $::flow(clock_gate_test_pin)]
+        set net [$iterm getNet]
+        if {$net eq $enable} continue
+        set driver NULL
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+        }
+        if {$driver eq "NULL" || ![string match $::flow(tie_pattern) [[$driver getMaster] getName]]} {
+            flow_fail "scan: test enable of [$inst getName] is neither the scan enable nor tied"
+        }
+        $iterm disconnect
+        $iterm connect $enable
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+        incr count
+    }
+    puts "scan: $count clock gates take the scan enable on their test enable"
+}
+
 # Follow a clock pin back to its port through buffers and clock gates
 proc clock_source {iterm} {
     set net [$iterm getNet]

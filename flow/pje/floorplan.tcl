@@ -225,6 +225,7 @@ place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_d
 
 # Swap flops for scan flops before the grid
 swap_scan_flops
+connect_gate_test_enables
 
 # Connect supplies, with the SRAM array supply on VDD
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

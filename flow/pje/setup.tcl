@@ -65,6 +65,7 @@ set ::flow(max_fanout) 8
 # length to the pins, of which a Steiner tree takes about 0.6, at 0.21 fF/um.
 set ::flow(clock_gate_pattern) {sg13g2_*lgcp*}
 set ::flow(clock_gate_pin) CLK
+set ::flow(clock_gate_test_pin) SCE
 set ::flow(gate_lead) {0.39 0.60 0.66}
 set ::flow(reset_pin) RESET_B
 set ::flow(buffer_pattern) {sg13g2_buf_*}

@@ -176,7 +176,7 @@ set dont_use {
     "Delay cells are for hold repair alone, where the flow frees them."
 
     "sg13g2_lgcp_1 sg13g2_slgcp_1"
-    "Clock gates enter only as instantiated in the clock gate wrapper, which takes scan_en on its test enable."
+    "Clock gates enter only where the RTL instantiates them or where synthesis gates registers, and the floorplan stage puts scan_en on every test enable."
 
     "sg13g2_sighold"
     "A bus keeper, for tri-state nets, which the block does not have."
