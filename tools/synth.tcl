@@ -31,6 +31,11 @@ foreach line [split [read $channel] \n] {
 close $channel
 set_dont_use $dont_use
 
+# Free the clock gate with a test enable for clock gating alone
+# The floorplan stage connects its test enable to scan_en.
+unset_dont_use sg13g2_slgcp_1
+set_clock_gating -cells sg13g2_slgcp_1
+
 # Keep registers as written, in their own polarity
 set_design_rules -same_polarity
 set_register_policy keep
@@ -39,6 +44,9 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # Read the design and its constraints
 read_rtl -top $top {*}$::env(RTL_FILES)
+# The synthesis view times the reset and test ports as inputs, so that registers behind the reset bypass can
+# take clock gates (see the constraints' Resets section)
+set pje_synthesis_view 1
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # Build and report

@@ -20,3 +20,6 @@ EQUIV_RUN = tools/eqcheck.sh
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; \
 	$(SIM_TOOL) --version; $(VIEW_TOOL) -version
+
+# Synthesis messages that stop the build: a constraint that could not run
+SYNTH_LOG_FAILURES = SDC-002
