@@ -20,7 +20,7 @@ TECH_FILES = $(addprefix $(TECH_DIR)/,tech.lef cells.lef slow.lib typ.lib fast.l
 FLOW_LIB = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/plan.tcl $(FLOW_TRIAL)
 BLOCK_SETUP = flow/$(DESIGN)/setup.tcl
 
-.PHONY: measures ci model_test unit_test bench bench_signoff flow_ci early all tech synth floorplan place detail_place cts route finish signoff equivalence equivalence_synth \
+.PHONY: measures pass_power ci model_test unit_test bench bench_signoff flow_ci early all tech synth floorplan place detail_place cts route finish signoff equivalence equivalence_synth \
 	equivalence_place check_floorplan pictures versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -183,6 +183,21 @@ measures: finish
 	$(PNR_RUN) scripts/check_floorplan.tcl || status=1; \
 	echo "make: measures status $$status"; \
 	exit $$status
+
+# Power of each pass and pause of the workload, played on a finished layout at the typical corner
+# The sign-off's power run gives the wires, constraints and macro views, so that both read the same layout.
+POWER_DIR ?= $(BUILD)/pass_power
+POWER_LAYOUT ?= $(RUN_DIR)/final.odb
+POWER_RUN ?= $(BUILD)/signoff/power
+POWER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach index,0 1 2,$(POWER_RUN)/power/macro$(index).lib)
+pass_power:
+	bash scripts/port_vcd.sh $(POWER_DIR)
+	$(PYTHON) scripts/cut_vcd.py $(POWER_DIR)/ports.vcd $(POWER_DIR)/workload.log $(POWER_DIR)/cuts
+	LAYOUT=$(POWER_LAYOUT) SPEF=$(POWER_RUN)/parasitics/typ_1p20V_25C.spef \
+		SDC="$(POWER_RUN)/power/mode.sdc $(POWER_RUN)/power/ports.sdc" LIBS="$(POWER_LIBS)" \
+		VCD=$(POWER_DIR)/ports.vcd CUTS=$(POWER_DIR)/cuts $(PNR_RUN) tools/power_windows.tcl \
+		| tee $(POWER_DIR)/power_windows.log | grep '^power_windows:'
 
 # Equivalence of the synthesized and placed netlists with the RTL
 equivalence: equivalence_synth equivalence_place
