@@ -4,11 +4,6 @@ set skew_goal 0.20
 set insertion_goal 2.0
 set sram_lead_limit 0.5
 
-# Repair hold with margin
-# The SRAM inputs need about 0.1 ns more hold than the estimate before routing shows, and the ECO still added
-# about 400 hold cells on extracted wires at that margin (runs lead2 and lead5), most on block buffer paths.
-set ::flow(hold_margin) 0.15
-
 # Time against the built tree with no setup miss left, post-CTS margin included
 set ::flow(goals.cts) {clk 0.0 hclk 0.0}
 

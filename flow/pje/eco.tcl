@@ -1,7 +1,7 @@
 # IGNIMBRITE-PJE ECO
 
 set rounds 3
-set hold_margin 0.03
+set hold_margin $::flow(eco_hold_margin)
 set hold_cells [get_lib_cells [read_list $::flow(tech)/hold_cells.txt]]
 
 # Record each net's pins and each cell's place and master

@@ -58,6 +58,14 @@ set ::flow(goals.place) {clk -0.485 hclk -0.625}
 set ::flow(goals.detail_place) {clk -0.485 hclk -0.625}
 set ::flow(max_fanout) 8
 
+# Hold margins of the clock tree stage and of the ECO on extracted wires
+# The clock tree stage's margin covers the estimate's optimism on register and scan paths, at most 0.052 and
+# 0.071 ns in run margins-E, and leaves the SRAM inputs (up to 0.154 ns) to the ECO, which repairs hold where
+# the extracted wires show it. At 0.15 ns the stage added 1,600 more hold cells (margins-D). Sign-off read
+# the fast corner's hold 0.018 ns above the ECO's extracted view on release 1.0, so the ECO aims at 0.03 ns.
+set ::flow(hold_margin) 0.08
+set ::flow(eco_hold_margin) 0.03
+
 # Clock and reset plans
 # The gate leads are the medians of the 84 gates of the routed block of commit deb0845, by the levels of
 # their subtrees: 0.39 ns for one level (8 sinks), 0.60 ns for two (21 to 62) and 0.66 ns for three (69 to
