@@ -154,3 +154,66 @@ Second review
      - DC bins are 16 x table + size.
      - bench runs ``workload`` and ``dc_single`` against the model's histograms
      - met: runs ``workload`` and ``dc_single`` match the model's histograms
+
+Clock gating review
+-------------------
+
+This review covers commits be169e8 and b2cee6f with their layout run pje-cg-A, and it did not rerun the
+commit's power figures or the bench on the netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - CG1
+     - Tie sharing joins pins that lie far apart. In run pje-cg-A the tie ``sg13g2_tielo_shared_788``
+       at (2,753, 352) um drives seven BIST pins of ``u_bank3.u_sram.u_macro`` in the south row, among
+       them ``A_BIST_EN``, and ``A_BIST_ADDR[0]`` of ``u_bank5.u_sram.u_macro`` in the north row, over
+       1,450 um of routed wire. 91 tie nets are longer than 500 um and 21 join two macros or a macro and
+       flops. Tie wire adds up to 173.7 mm, against 54.6 mm in the release 1.0 run, whose longest tie
+       net was 41 um. ``share_tie_cells`` puts every pin at the centre of its instance, so all pins of an
+       SRAM fall on one point, and ``split_points`` cuts at multiples of eight and fills a group across
+       macros.
+     - low
+     - Take each pin's own position in ``share_tie_cells``, give a macro's pins ties of their own
+       macro and bound the span of a group. Not changed here. No limit fails, since sign-off
+       electrical passes on pje-cg-A, but the worst slew at the fast corner is now on a tie net
+       (``u_bank5`` ``A_BIST_ADDR[0]``, 0.105 ns of 0.38).
+     - tie net lengths of the final DEF of pje-cg-A and of the release 1.0 run, sign-off electrical
+       on pje-cg-A
+     - open
+
+Cases worked without a fault, all on run pje-cg-A:
+
+* Enable timing. Every one of the 163 inferred gates (``clockgate$_1`` to ``clockgate$_163``) takes its
+  enable from registers of its own clock, from a second synchronizer stage (``u_request_sync.stage2``
+  for ``clockgate$_50`` and ``$_51``, ``u_write_pointer_sync.stage2`` for ``$_35`` to ``$_43``) or from a
+  port of its own clock (``s_axis_tvalid`` for 16 gates and ``ahb_hready`` for the three hclk gates). No
+  enable reaches the other domain, ``rst_n``, ``hresetn`` or ``scan_mode``. Gating setup is timed in
+  func mode, worst 1.823 ns at ``clockgate$_48`` after routing, and sign-off slack passes in both modes
+  at all three corners (setup 1.311 ns, hold 0.089 ns). Both modes hold ``SCE`` by case analysis, as
+  they did for the 84 gates of the RTL.
+* Scan shift. All 247 ``SCE`` pins of the final netlist reach ``scan_en`` through three buffer levels,
+  and none is tied. The scan shift simulation passes 16 of 16 chains over 6,460 flops, and fails chain
+  11 when ``SCE`` of ``clockgate$_145`` is tied low in a copy of the netlist.
+* Reset. The reset multiplexers are the same cells as in the release 1.0 run, and no enable reads a
+  reset. The four-state reset testbench, run on the routed netlists of pje-cg-A and of release 1.0,
+  finds no unknown control output, and the same 4,559 flops unknown after reset in both, all of them
+  flops without a reset.
+* Pause between passes. 655 flops stay ungated (451 on clk, 204 on hclk), among them every
+  synchronizer stage, the read handshake, the write side of the write FIFO, ``u_regs.state``, the
+  sticky bits and ``edge_count``. ``BUSY_CYCLES`` (``clockgate$_139`` to ``$_144``) and the FIFO read
+  pointer with its Gray copy (``clockgate$_38`` and ``$_43``) are gated on their own enables, which the
+  equivalence check proves equal to the RTL's. Sign-off crossings pass 8 of 8.
+* Synthesis view. The equivalence check proves the synthesized netlist (7 s) and the final netlist
+  with ``scan_en`` at 0 (8 s). It finds a difference when the reset of ``u_regs.busy_cycles[0]`` is
+  tied off, and gives no proof when the enable of ``clockgate$_139`` is tied high, so reset and enable
+  behaviour are covered.
+* Shared ties. No tie net drives more than 8 pins, and none reaches a scan enable, a scan input or a
+  test enable of a clock gate.
