@@ -182,12 +182,15 @@ commit's power figures or the bench on the netlists.
        macros.
      - low
      - Take each pin's own position in ``share_tie_cells``, give a macro's pins ties of their own
-       macro and bound the span of a group. Not changed here. No limit fails, since sign-off
-       electrical passes on pje-cg-A, but the worst slew at the fast corner is now on a tie net
-       (``u_bank5`` ``A_BIST_ADDR[0]``, 0.105 ns of 0.38).
+       macro and bound the span of a group. No limit failed, since sign-off electrical passed on
+       pje-cg-A, but the worst slew at the fast corner was on a tie net (``u_bank5``
+       ``A_BIST_ADDR[0]``, 0.105 ns of 0.38). Fixed after the review: ``share_tie_cells`` takes each
+       pin's own place, shares a macro's ties among its own pins only, and halves a cluster until it
+       is at most ``::flow(tie_span)`` (40 um) wide and high.
      - tie net lengths of the final DEF of pje-cg-A and of the release 1.0 run, sign-off electrical
-       on pje-cg-A
-     - open
+       on pje-cg-A; after the fix, routed tie net lengths of the build of the fix's commit
+     - fixed: 1,308 ties, the longest tie net 133 um, 68.1 mm of tie wire in all (build of the fix's
+       commit)
 
 Cases worked without a fault, all on run pje-cg-A:
 

@@ -227,10 +227,12 @@ proc build_tree {net sinks kind {prefix ""}} {
 
 # Let each tie cell drive a cluster of nearby pins
 # Placement gives every tied pin a tie of its own. Once the cells are placed, the ties of each kind are
-# rebuilt for clusters of at most the fanout limit by location, and their nets are kept from repair. Ties on
-# ports stay as they are.
+# rebuilt over clusters of at most the fanout limit and at most ::flow(tie_span) um across, by the pins' own
+# places, and their nets are kept from repair. A macro's pins share ties only among themselves, so that no tie
+# net runs from one macro to another. Ties on ports stay as they are.
 proc share_tie_cells {} {
     set block [flow_block]
+    set span [expr {round($::flow(tie_span) * [$block getDbUnitsPerMicron])}]
     set loads {}
     set before 0
     foreach inst [$block getInsts] {
@@ -247,8 +249,10 @@ proc share_tie_cells {} {
         $net setDoNotTouch 0
         foreach iterm [$net getITerms] {
             if {$iterm eq $output} continue
-            set box [[$iterm getInst] getBBox]
-            dict lappend loads [list [$master getName] $pin] [list $iterm [$box xCenter] [$box yCenter]]
+            set load [$iterm getInst]
+            set owner [expr {[[$load getMaster] isBlock] ? [$load getName] : ""}]
+            set box [$iterm getBBox]
+            dict lappend loads [list [$master getName] $pin $owner] [list $iterm [$box xCenter] [$box yCenter]]
             $iterm disconnect
         }
         odb::dbInst_destroy $inst
@@ -256,12 +260,17 @@ proc share_tie_cells {} {
         incr before
     }
     set after 0
+    set widest 0
     dict for {kind points} $loads {
         lassign $kind name pin
         set master [[ord::get_db] findMaster $name]
-        foreach group [split_points $points $::flow(max_fanout)] {
-            set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+        foreach group [split_points $points $::flow(max_fanout) $span] {
+            set xs [lmap point $group {lindex $point 1}]
+            set ys [lmap point $group {lindex $point 2}]
+            set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $group]))}]
             set inst [odb::dbInst_create $block $master ${name}_shared_[incr after]]
             $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $inst setPlacementStatus PLACED
@@ -273,23 +282,31 @@ proc share_tie_cells {} {
             $net setDoNotTouch 1
         }
     }
-    puts "flow: $before tie cells shared out as $after, each over at most $::flow(max_fanout) pins"
+    puts [format "flow: %d tie cells shared out as %d, each over at most %d pins, the widest %.1f um across" \
+        $before $after $::flow(max_fanout) [expr {$widest / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Halve a group of points across its longer side until each part holds at most limit points
-proc split_points {points limit} {
-    if {[llength $points] <= $limit} {
-        return [list $points]
-    }
+# Halve a group of points across its longer side until each part holds at most limit points, and with a span
+# given, until each part is at most that wide and high
+proc split_points {points limit {span 0}} {
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $limit && ($span == 0 || [llength $points] == 1 || max($width, $height) <= $span)} {
+        return [list $points]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-    # Cut at a multiple of the limit, so that the groups come out full
-    set groups [expr {([llength $points] + $limit - 1) / $limit}]
-    set cut [expr {(($groups + 1) / 2) * $limit}]
-    return [concat [split_points [lrange $sorted 0 $cut-1] $limit] [split_points [lrange $sorted $cut end] $limit]]
+    if {[llength $points] <= $limit} {
+        # Halve a small group that is too wide
+        set cut [expr {[llength $points] / 2}]
+    } else {
+        # Cut at a multiple of the limit, so that the groups come out full
+        set groups [expr {([llength $points] + $limit - 1) / $limit}]
+        set cut [expr {(($groups + 1) / 2) * $limit}]
+    }
+    return [concat [split_points [lrange $sorted 0 $cut-1] $limit $span] \
+        [split_points [lrange $sorted $cut end] $limit $span]]
 }
 
 # Pick the smallest tree buffer whose load limit covers the group's pins and its wire to them

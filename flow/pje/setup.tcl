@@ -36,6 +36,8 @@ set ::flow(scan_map) {
 }
 set ::flow(flop_pattern) {sg13g2_*df*}
 set ::flow(tie_pattern) {sg13g2_tie*}
+# Widest cluster of pins that one shared tie cell drives, in um
+set ::flow(tie_span) 40.0
 set ::flow(scan_enable) scan_en
 # Test ports that the modes hold constant by case analysis; the finishing stage checks their nets' slews
 set ::flow(constant_ports) {scan_en scan_mode}
