@@ -160,10 +160,11 @@ Copy those of ``flow/pje`` and change what differs. You then run the flow with `
    * - ``floorplan.tcl``
      - the floorplan stage, after the netlist and constraints are read
      - Sizes the die, makes tracks, places macros and pins, swaps flops for scan flops
-       (``swap_scan_flops``), builds the power grid and sets the routing layers
+       (``swap_scan_flops``), puts the scan enable on every clock gate's test enable
+       (``connect_gate_test_enables``), builds the power grid and sets the routing layers
    * - ``clock.tcl``
      - the clock tree stage, before repair
-     - Builds the clock trees and checks them, and sets ``::flow(hold_margin)`` and ``::flow(goals.cts)``
+     - Builds the clock trees and checks them, and sets ``::flow(goals.cts)``
    * - ``eco.tcl``
      - the ECO stage, after the routed design is extracted at every corner
      - Runs the repair rounds on extracted wires and routes the changed nets again. It writes its rule check
@@ -215,10 +216,11 @@ The variables of ``setup.tcl`` are these. The values are those of this block.
      - floorplan, clock tree, routing
      - Lowest and highest signal routing layer
      - ``Metal2 Metal5``
-   * - ``scan_map``, ``flop_pattern``, ``tie_pattern``
-     - scan swap and stitching
-     - Flop to scan flop pairs, flop masters that must have a pair, tie cells
-     - four pairs, ``sg13g2_*df*``, ``sg13g2_tie*``
+   * - ``scan_map``, ``flop_pattern``, ``tie_pattern``, ``tie_span``
+     - scan swap and stitching, placement
+     - Flop to scan flop pairs, flop masters that must have a pair, tie cells, and the widest cluster in um
+       of pins that a shared tie drives
+     - four pairs, ``sg13g2_*df*``, ``sg13g2_tie*``, 40.0
    * - ``scan_enable``, ``scan_in``, ``scan_out``
      - scan stitching, placement
      - Port names; the scan enable gets its buffer tree at placement
@@ -253,11 +255,16 @@ The variables of ``setup.tcl`` are these. The values are those of this block.
      - detailed placement, routing
      - Congestion estimate after detailed placement, and the capacity taken off each layer
      - 1, ``Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15``
-   * - ``clock_gate_pattern``, ``clock_gate_pin``, ``gate_lead``
-     - placement, clock tree
-     - Clock gate masters and clock pin, and the lead in ns that a gate's clock pin takes over its registers
-       while the clocks are ideal, for subtrees of one, two and three or more levels
-     - ``sg13g2_*lgcp*``, ``CLK``, ``0.39 0.60 0.66``
+   * - ``clock_gate_pattern``, ``clock_gate_pin``, ``clock_gate_test_pin``, ``gate_lead``
+     - floorplan, placement, clock tree
+     - Clock gate masters, clock pin and test enable pin, and the lead in ns that a gate's clock pin takes over
+       its registers while the clocks are ideal, for subtrees of one, two and three or more levels
+     - ``sg13g2_*lgcp*``, ``CLK``, ``SCE``, ``0.39 0.60 0.66``
+   * - ``hold_margin``, ``eco_hold_margin``
+     - clock tree, ECO
+     - Hold slack in ns that hold repair aims at on estimated wires after the tree, and on extracted wires
+       in the ECO (see `Hold margins`_)
+     - 0.08, 0.03
    * - ``reset_pin``, ``buffer_pattern``, ``tree_input``, ``tree_output``
      - placement
      - Asynchronous reset pin of the flops, buffers that the reset and scan enable trees replace, and the tree
@@ -472,104 +479,85 @@ these are the crossings between ``clk`` and ``hclk`` and the reset ports.
    * - Stage
      - Name
      - Value (ns)
-     - Measured need on corr (ns)
-     - Measured need on measures-4 (ns)
-     - Basis
-     - Run
+     - Largest need on the closing flow (ns)
+     - Reserve
+     - Runs
    * - placement
      - ``flow_place_margin``
-     - 1.45
-     - 0.29
-     - 1.07, or 0.49 without ``scan_out[12]``; 1.08 on lead1, 1.45 on lead5
-     - need on lead5
-     - lead5
+     - 1.05
+     - 0.89 (margins-E, functional and shift mode alike)
+     - 0.10, the spread between margins-D and -E at the same margin, rounded up to the value measured
+     - margins-D, -E
    * - after the clock tree
      - ``flow_cts_margin``
-     - 0.30
-     - 0.08
-     - none (-0.01); 0.21 on lead5, 0.26 on lead7
-     - need on lead7 and a reserve of 0.04
-     - lead7
+     - 0.36
+     - 0.24 (margins-A, at a margin of 0.30)
+     - 0.12, the spread between margins-A and -B at the same margin
+     - margins-A, -B, -D, -E
 
-Each need is measured on a routed run. The slack of the stage, with its margin, is compared with the routed
-slack of the slow view on the 1,000 worst routed endpoints, and the largest optimism of those timed by a
-clock is taken. On such an endpoint a larger margin lowers the optimism by the same amount, so the need is
-the margin in force plus that optimism less 0.291 ns.
+Each need is measured on a routed run with ``scripts/slack_correlation.tcl``. The slack of the stage, with its
+margin, is compared with the routed slack of the slow view on the 1,000 worst routed endpoints of each mode,
+and the largest optimism of those timed by a clock is taken. On such an endpoint a larger margin lowers the
+optimism by the same amount, so the need is the margin in force plus that optimism less 0.291 ns. The need
+also moves with the margin, since the margin decides how much placement repairs, so the value is checked at
+the margin it sets.
 
-.. list-table::
+.. list-table:: Needs on the closing flow (clock gates from synthesis, shared ties), commit be169e8 and later
    :header-rows: 1
 
-   * - Stage
-     - Run
-     - Margin in force (ns)
-     - Largest optimism (ns)
-     - Need (ns)
-   * - placement
-     - corr
-     - 0.40
-     - 0.183
-     - 0.40 + 0.183 - 0.291 = 0.29
-   * - after the clock tree
-     - corr
-     - 0.20
-     - 0.172
-     - 0.20 + 0.172 - 0.291 = 0.08
-   * - placement
-     - measures-4
-     - 0.40
-     - 0.962 (``scan_out[12]``)
-     - 0.40 + 0.962 - 0.291 = 1.07
-   * - after the clock tree
-     - measures-4
-     - 0.20
-     - 0.083
-     - 0.20 + 0.083 - 0.291 = -0.01
-   * - placement
-     - lead1
-     - 0.40
-     - 0.967 (``u_block_buf.t_data[65]``)
-     - 0.40 + 0.967 - 0.291 = 1.08
-   * - after the clock tree
-     - lead1
-     - 0.20
-     - 0.228
-     - 0.20 + 0.228 - 0.291 = 0.14
-   * - placement
-     - lead2
-     - 1.10
-     - -0.142
-     - 1.10 - 0.142 - 0.291 = 0.67
-   * - after the clock tree
-     - lead2
-     - 0.20
-     - 0.240
-     - 0.20 + 0.240 - 0.291 = 0.15
-   * - placement
-     - lead5
-     - 1.10
-     - 0.636 (``u_block_buf.block_data[678]``)
-     - 1.10 + 0.636 - 0.291 = 1.45
-   * - after the clock tree
-     - lead5
-     - 0.20
-     - 0.301
-     - 0.20 + 0.301 - 0.291 = 0.21
-   * - placement
-     - lead7
+   * - Run
+     - Placement margin (ns)
+     - Post-CTS margin (ns)
+     - Hold margin (ns)
+     - Placement need, functional / shift (ns)
+     - Post-CTS need, functional / shift (ns)
+     - Routed clk slack (ns, flow)
+   * - margins-A
      - 1.45
-     - 0.210
-     - 1.45 + 0.210 - 0.291 = 1.37
-   * - after the clock tree
-     - lead7
-     - 0.25
-     - 0.303
-     - 0.25 + 0.303 - 0.291 = 0.26
+     - 0.30
+     - 0.15
+     - 0.56 / 0.53
+     - 0.24 / 0.24
+     - +1.280
+   * - margins-B
+     - 0.90
+     - 0.30
+     - 0.15
+     - 0.80 / 0.51
+     - 0.12 / 0.12
+     - +1.031
+   * - margins-D
+     - 1.05
+     - 0.36
+     - 0.15
+     - 0.79 / 0.79
+     - 0.09 / 0.09
+     - +1.319
+   * - margins-E
+     - 1.05
+     - 0.36
+     - 0.08
+     - 0.89 / 0.89
+     - 0.09 / 0.06
+     - +1.324
 
-The values were set on corr, the flow of commit e2b7300, whose worst cases at both stages were the packer's
-queue slots (``u_packer.g_queue[*].slot_word[*]``) and the block buffer's clock gate enable. The reserve is
-for the spread between runs. The same flow on the same netlist moved the routed worst slack by 0.2 ns when
-only the estimation RC changed. A larger margin costs area and repair time before routing, and a smaller one
-has not been tried.
+The earlier values, 1.45 and 0.30 ns, rested on runs lead5 and lead7 of a flow without the clock gates from
+synthesis, and at 1.45 ns placement read 0.29 ns pessimistic on every endpoint of final-2. The placement margin
+costs little area on this flow: margins-B at 0.90 ns had 5,469 timing repair buffers against 5,694 at 1.45, since
+most of them come from the fanout limit of 8 (see the breakdown record of release 1.0).
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold repair after the clock tree aims at ``::flow(hold_margin)`` on estimated wires, and the ECO aims at
+``::flow(eco_hold_margin)`` on extracted wires at the fast corner. ``scripts/hold_correlation.tcl`` compares
+the hold slack of each endpoint after the clock tree stage with the routed, extracted slack at the fast
+corner. On margins-E the estimate was optimistic by at most 0.052 ns on register paths, 0.071 ns on scan
+shift paths and 0.154 ns on SRAM inputs, and by 0.020 ns or less on 95% of the 1,000 worst endpoints. The
+stage therefore aims at 0.08 ns and leaves the SRAM inputs to the ECO, which repairs where the extracted wires
+show a miss. At 0.15 ns the stage put in 2,279 hold cells (margins-D), against 659 at 0.08 ns. The ECO aims
+at 0.03 ns, since sign-off read the worst hold at the fast corner 0.018 ns above the ECO's own extracted
+view on release 1.0 (0.105 against 0.087 ns).
 
 On measures-4 every one of the 1,000 worst endpoints is timed by a clock, since each scan port is now timed
 against the clock of its own chain. After the clock tree every endpoint is within the limit, the worst by 0.208 ns.
@@ -656,6 +644,29 @@ No class has a margin of its own.
      - The clock tree stage repairs hold to 0.15 ns instead of 0.10 ns, so most hold cells come before
        routing, where the post-CTS estimate sees them. The placement margin covers the rest.
      - lead7: 2,386 hold cells at the tree stage and 190 in the ECO
+
+Clock gates and tie cells
+-------------------------
+
+Synthesis turns the enables of registers into clock gates (``sg13g2_slgcp_1``) besides the gates that the
+RTL instantiates. It does so only for registers whose asynchronous clear is timed, and every clear of this
+block passes the ``scan_mode`` reset bypass, so the synthesis script sets ``pje_synthesis_view``. The
+functional constraints then time ``rst_n``, ``hresetn`` and ``scan_mode`` as inputs of their clocks instead
+of holding ``scan_mode`` by case analysis and bounding the resets by exceptions. The layout and sign-off read
+the constraints without it. The equivalence check proves the gated netlist equal to the RTL. On the closing
+flow synthesis adds 163 gates over 881 register bits, and 5,805 of the 6,460 flops run behind a gate.
+
+A gate from synthesis has its test enable tied low. The floorplan stage connects it to ``scan_en``
+(``connect_gate_test_enables``), so that shift clocks every register, and stops if a test enable is driven
+by anything but a tie or the scan enable. The gates then take the planned lead at placement and join the
+scan enable's gate tree at the clock tree stage like the RTL's own.
+
+Placement starts with a tie cell for each tied pin, most of them ``RESET_B`` of flops without a reset. Once
+the cells are placed, ``share_tie_cells`` rebuilds the ties of each kind over clusters of at most the fanout
+limit and at most ``::flow(tie_span)`` um wide and high, found by halving the pins by their places as the
+reset trees are, and keeps their nets from repair. A macro's pins share ties only among themselves, so that
+no tie net runs between macros. On the closing flow 6,584 ties became 1,308, about 38,000 um2 less, and the
+longest tie net is 133 um. Ties on ports are left alone.
 
 Nets held constant by the modes
 -------------------------------
