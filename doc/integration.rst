@@ -3,9 +3,12 @@ Integration notes
 
 IGNIMBRITE-PJE is a hard block of the printer SoC. It sits between the DCT and quantizer stage to the
 north and the bus matrix and DMA to the south. You connect two streams, one AHB-Lite slave port, two
-clocks with their resets, the scan ports and the supplies. The figures below come from run final-2, a build
-from a clean checkout of commit b975a92 with its whole sign-off, unless another run is named. The outline,
-pins and supply connection did not change from run views-1 (commit fd22049).
+clocks with their resets, the scan ports and the supplies. The outline, pins and supply connection did not
+change from run views-1 (commit fd22049). Release 1.1 (run release-1.1, commit 5229970) added clock gates
+from synthesis and changed the layout inside the outline. Its drop, power and model agreement below come
+from that run. The clock, reset and insertion delay figures come from release 1.0 (run final-2, commit
+b975a92) and were not measured again on release 1.1, so take the insertion delays from the release 1.1
+models, which carry them.
 
 Outline
 -------
@@ -53,9 +56,9 @@ VSS    57.98 + 75.6 k, k = 0 to 50                51
 Connect the block from your TopMetal2 grid, with horizontal TopMetal2 straps across the block and
 TopVia2 arrays where they cross the TopMetal1 straps. The block has no TopMetal2 shape of its own.
 
-The static drop inside the block is 0.080% on ``VDD`` and 0.065% on ``VSS`` (sign-off run final-2), at
-the workload's 14.38 mW at the typical corner, with the supplies ideal at the TopMetal1 pins. The static
-drop limit is 3% on each rail, so the block takes 2.7% of that budget and leaves 2.92% of the supply for
+The static drop inside the block is 0.042% on ``VDD`` and 0.041% on ``VSS`` (sign-off run release-1.1), at
+the workload's 10.81 mW at the typical corner, with the supplies ideal at the TopMetal1 pins. The static
+drop limit is 3% on each rail, so the block takes 1.4% of that budget and leaves 2.958% of the supply for
 your grid, bumps and package up to its TopMetal1 pins.
 
 Clocks and resets
@@ -163,7 +166,7 @@ fast         1.32 V   -40 C         typical extraction, capacitance 12% down
 Time the block's instance with propagated clocks and with 5% early and late derates on cell and net delays,
 as the block's own sign-off does. Under those conditions the setup, hold and clock-to-output of one port of
 every interface agreed with flat timing of the routed block within 5% or 50 ps at all three corners, the
-closest 47.0 ps inside that limit (run final-2). Without the derates the models' clock-to-output is about
+closest 48.4 ps inside that limit (run release-1.1; 47.0 ps on release 1.0). Without the derates the models' clock-to-output is about
 5% off at the slow corner (late values short, early values long). With ideal clocks the insertion delay
 above is left out entirely.
 

@@ -120,6 +120,36 @@ standard-cell area after the scan swap. A dash marks a stage not reached.
      - 0 (KLayout)
      - 806,044
 
+   * - margins-E
+     - 1e83b3e (trial of its settings)
+     - final: GDS, SPEF, views
+     - 30,964
+     - +1.324 (flow)
+     - 0
+     - +0.064 (flow)
+     - not recorded
+     - 0
+     - 725,727
+   * - full-1
+     - 1e83b3e (layout of margins-E)
+     - sign-off: all checks but the record pass
+     - 30,964
+     - +1.342 (sign-off)
+     - 0
+     - +0.079 (sign-off, fast)
+     - not recorded
+     - 0 (KLayout)
+     - 725,727
+   * - release-1.1
+     - 5229970
+     - release: SIGNOFF PASS, own wire-delay check FAIL
+     - 30,964
+     - +1.264 (sign-off)
+     - 0
+     - +0.076 (sign-off, fast)
+     - not recorded
+     - 0 (KLayout)
+     - 729,946
 
 Records
 -------
@@ -522,3 +552,41 @@ ci-5
 
 ``.ci/run`` on a clean clone of commit b125c11, with an empty environment apart from ``PATH``, passed in 4
 minutes 34 seconds.
+
+
+margins-A to -E, full-1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trials of clock gating from synthesis, shared ties and the stage and hold margins. The power and area
+recovery record gives each run's settings, figures and needs, and the whole sign-off of margins-E's layout.
+
+
+ci-6
+~~~~
+
+``.ci/run`` on a clean clone of commit 5229970 in ``/work``, with an empty environment apart from ``PATH``
+and ``PDK_ROOT``, passed in 4 minutes 37 seconds. The lock check compared 3 items, the bench and its cases
+among them.
+
+
+release-1.1
+~~~~~~~~~~~
+
+Release 1.1 was made from a clean clone of commit 5229970 in ``/work``. ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` rebuilt everything and ran the whole sign-off, the measures and the views
+check in 31 minutes, and ``signoff run signoff/pje.toml --release`` then ran in the same folder in 9 minutes.
+Both ended with SIGNOFF PASS, the second with the record check at 17 of 17 on the figures that the first
+wrote, and with the goals on power and area at 4 of 4::
+
+   figures: ... synth_cells=30964 ... cell_area_um2=7.2995e+05 wire_length_um=3.259e+06 power_mw=10.813
+   period_ns=9.708 setup_slack_ns=1.264 hold_slack_ns=0.076457 ...
+   SIGNOFF PASS pje: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Worst setup was +1.264 ns (functional mode, slow corner, bank 1's read data into its register) and worst hold
++0.076 ns (fast corner, ``ahb_hready`` into the enable of ``clockgate$_163``, a gate from synthesis). The static
+drop was 0.042% on VDD and 0.041% on VSS. Mutants were caught 29 of 30 and 19 of 20 in control. The project's
+own checks gave X CHECK PASS, 16 of 16 chains, slack optimism -0.011 ns at placement and -0.047 ns after the
+tree (pessimistic in both modes), hold optimism 0.154 ns, channel use 26.1% (south-east, Metal4), the
+floorplan check and the views check (0.0484 ns inside), and wire delay 13.8% within 10% (FAIL, the listed
+pending row). ``make signoff`` therefore ended with status 1. The excerpts are ``runs/release-1.1-make.txt`` and
+``runs/release-1.1.txt``.

@@ -9,55 +9,84 @@ at 103 MHz with ten SRAM macros.
 
 ![Finished layout](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f014aca, whose layout is that of commit b975a92. From a clean checkout of
-f014aca, `make signoff THREADS=4` gave SIGNOFF PASS with every recorded figure repeated, and
-`signoff run signoff/pje.toml --release` then gave SIGNOFF PASS with the release bars (run
-`release-1` in the runs table; excerpts in `runs/release-1-make.txt` and `runs/release-1.txt`).
+Release 1.1 is commit 5229970. It keeps release 1.0's RTL, outline, pins and floorplan, and cuts power
+and area at their causes: synthesis now gates the registers of the units that idle between passes, tie
+cells are shared among nearby pins, and the flow's stage and hold margins rest on what the closing flow
+needs (power and area recovery record). From a clean checkout of 5229970, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` gave SIGNOFF PASS, and `signoff run signoff/pje.toml --release` then
+gave SIGNOFF PASS with the record check at 17 of 17 and the goals on power and area met (run
+`release-1.1`; excerpts in `runs/release-1.1-make.txt` and `runs/release-1.1.txt`). Commits after
+5229970 add only the records of that run and of CI.
 
-**The block is not signed off.** The sign-off command passes, but one target of the requirements
-that the command does not measure is missed, and the requirements sign a design off only when the
-project's own scripts pass as well. The miss stands in `signoff/pending`:
+**The block is not signed off.** The sign-off command passes, but one target of the requirements that
+the command does not measure is missed, and the requirements sign a design off only when the project's
+own scripts pass as well. The miss stands in `signoff/pending`:
 
 | Open item | Figure | Target | Cause |
 |---|---|---|---|
-| Wire-delay correlation (`wire_delay_correlation`) | 17.2% of nets over 200 um within 10% on the worst layer (Metal3) at global route; best 25.4% on an earlier run | 90% on every layer | Coupling is 50 to 68% of a long net's capacitance and follows from its neighbours, and the estimate's tree is not the detailed router's. Three recalibrations of the per-layer RC, the kit's extraction rules as the estimate and a spacing rule on long nets were tried. The medians are within 10% of 1, but the scatter stays (wire delay correlation record). |
+| Wire-delay correlation (`wire_delay_correlation`) | 13.8% of nets over 200 um within 10% on the worst layer at global route (release-1.1); best 25.4% on an earlier run | 90% on every layer | Coupling is 50 to 68% of a long net's capacitance and follows from its neighbours, and the estimate's tree is not the detailed router's. Three recalibrations of the per-layer RC, the kit's extraction rules as the estimate and a spacing rule on long nets were tried. The medians are within 10% of 1, but the scatter stays (wire delay correlation record). |
 
-Everything else that the requirements ask for is met on the release layout, as the table below
-shows. The release carries the hand-off views (`make views`), the flow's defaults for the next
-block with the flow guide, and the integration notes. Commits after f014aca change no RTL and no
-layout: they add a bench trial and a proof for two mutants (run `mutants-4`) and documentation.
+### Release 1.1 against release 1.0
+
+| Figure | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|
+| Power, bench workload, typical corner (sign-off) | 14.384 mW | 10.813 mW (-24.8%) | release-1, release-1.1 |
+| Power in the encode pass of scan 1 (layout tool's profile, a lower bound) | 14.05 mW | 11.81 mW | breakdown-1, pass-1.1 |
+| Power in the pause before that pass (same method) | 9.10 mW | 7.05 mW | breakdown-1, pass-1.1 |
+| Standard-cell area without fill | 806,044 um2 | 729,946 um2 (-9.4%) | release-1, release-1.1 |
+| Cells at synthesis | 32,993 | 30,964 | release-1, release-1.1 |
+| Cells in the layout without fill | 49,268 | 39,451 | release-1, release-1.1 (final DEF) |
+| Timing repair buffers | 6,262 | 5,415 | breakdown-1, release-1.1 |
+| Hold cells | 2,431 | 752 | breakdown-1, release-1.1 |
+| Tie cells | 6,584 | 1,308 | breakdown-1, release-1.1 |
+| Clock gates | 84 | 247 | breakdown-1, release-1.1 |
+| Flops behind a clock gate | 76.2% | 89.9% | breakdown-1, margins-E (same netlist) |
+| Worst setup slack (sign-off) | +1.207 ns | +1.264 ns | final-2, release-1.1 |
+| Worst hold slack (sign-off, fast corner) | +0.105 ns | +0.076 ns | final-2, release-1.1 |
+
+The goals in `signoff/pje.toml`, at most 11.0 mW and 740,000 um2, are met. What limits further gains,
+the 256 histogram flags and the write FIFO's entries that synthesis leaves ungated and the timing repair
+buffers that the fanout limit asks for, is in the power and area recovery record.
+
+## Release 1.0
+
+Release 1.0 is commit f014aca, whose layout is that of commit b975a92, and it stays buildable from that
+commit. From a clean checkout of f014aca, `make signoff THREADS=4` gave SIGNOFF PASS with every
+recorded figure repeated, and `signoff run signoff/pje.toml --release` then gave SIGNOFF PASS (run
+`release-1`; excerpts in `runs/release-1-make.txt` and `runs/release-1.txt`). It spent 14.384 mW and
+806,044 um2, and it was not signed off for the same wire-delay miss (17.2% on its layout).
 
 The RTL is frozen at commit 03027c3. From then on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. Release 1.1 changes no RTL.
 
 ## Targets and results
 
-The layout figures come from run `final-2`: a clean clone of commit b975a92, built with `make
-finish views THREADS=4`, then `make signoff THREADS=4 SIGNOFF_FLAGS=--record`, which ran the
-sign-off command, `make measures` and `make check_views` (report excerpt in `runs/final-2.txt`,
-figures in `runs/signoff.csv`). Run `release-1` repeated every figure from a clean checkout.
+The layout figures come from run `release-1.1`: a clean clone of commit 5229970, built and signed off
+with `make signoff SIGNOFF_FLAGS=--record THREADS=8`, which ran the sign-off command, `make measures`
+and `make check_views`, then checked with `signoff run signoff/pje.toml --release` (figures in
+`runs/signoff.csv`).
 
-| Target | Specification | Measured (final-2) | State |
+| Target | Specification | Measured (release-1.1) | State |
 |---|---|---|---|
-| Setup, every mode and corner, extracted, 5% OCV, 3% uncertainty | slack >= 0 | +1.207 ns (func, slow, block buffer skid gate enable) | met |
-| Hold, every mode, slow and fast, 50 ps uncertainty | slack >= 0 | +0.105 ns (fast, `scan_in[15]` into the AHB reset synchronizer) | met |
+| Setup, every mode and corner, extracted, 5% OCV, 3% uncertainty | slack >= 0 | +1.264 ns (func, slow, bank 1 read data into its register) | met |
+| Hold, every mode, slow and fast, 50 ps uncertainty | slack >= 0 | +0.076 ns (fast, `ahb_hready` into the enable of a clock gate) | met |
 | Slew, capacitance, fanout | Liberty's and 1 ns | electrical check passes, scan enable included | met |
 | Port budgets from the mean clock arrival | 3.4, 3.9, 6.3 ns | sdc and constrained checks pass | met |
-| Static IR drop per rail | 3% | 0.080% VDD, 0.065% VSS, supplies ideal at the TopMetal1 pins | met |
+| Static IR drop per rail | 3% | 0.042% VDD, 0.041% VSS, supplies ideal at the TopMetal1 pins | met |
 | Outline | die at most 3,750,000 um2 | 3,743,528 um2 (3868.56 x 967.68 um) | met |
-| Starting utilization | 46% | 45.9% | met |
-| Size | about 31,000 cells | 33,003 at synthesis; 30,837 without buffers and ties | 6.5% over the estimate at synthesis |
+| Starting utilization | 46% | 45.0% | met |
+| Size | about 31,000 cells | 30,964 at synthesis | met |
 | Script cycles, ten scans, both passes | under 40,000 | 18,357 (pauses between passes 34,473) | met |
-| First symbol after scan start | within 10 cycles | edge 8 or 9 wherever the first block has a symbol | met |
-| Wire-delay correlation | 90% of nets over 200 um within 10%, per layer | 17.2% on the worst layer at global route | **missed** |
-| Slack correlation, 1,000 worst endpoints, both modes | no more optimistic than routed by 0.291 ns | 0.044 ns after the tree, -0.294 ns (pessimistic) at placement | met |
-| DRC, LVS, antennas | clean | clean (862 KLayout rules; 108,211 instances compared) | met |
+| First symbol after scan start | within 10 cycles | edge 8 or 9 wherever the first block has a symbol (RTL unchanged since release 1.0) | met |
+| Wire-delay correlation | 90% of nets over 200 um within 10%, per layer | 13.8% on the worst layer at global route | **missed** |
+| Slack correlation, 1,000 worst endpoints, both modes | no more optimistic than routed by 0.291 ns | -0.047 ns after the tree, -0.011 ns at placement (both pessimistic) | met |
+| DRC, LVS, antennas | clean | clean (590 KLayout rules in the release run; 98,525 instances compared) | met |
 | Coverage | 90% of lines and branches | 99.92% lines, 98.77% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 19 of 20 in control after run `mutants-4` (commit cb07199) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | met |
 | Scan | every flop on a chain of at most 600 | 16 chains, shift simulation passes on all 16 | met |
-| Hand-off views | agree with the block | 268 pins; timing within 5% or 50 ps, closest 47.0 ps inside | met |
+| Hand-off views | agree with the block | 268 pins; timing within 5% or 50 ps, closest 48.4 ps inside | met |
 
 The locked size limit, `cells = 62000`, is twice the requirements' estimate of about 31,000 cells.
 The design is judged here against the requirements' figure.
@@ -72,16 +101,17 @@ which `.ci/run` calls after installing what the tests import. It runs the model'
 generated test cases against their generator, an independent decode of every case, the unit
 testbenches, `signoff run signoff/pje.toml --only lock,design,bench,coverage,mutants`, and the flow
 through detailed placement with the equivalence check, the early sign-off and the floorplan check.
-On a clean clone of commit cb07199 with an empty environment it took 4 minutes 28 seconds (run
-`ci-4`).
+On a clean clone of commit 5229970 with an empty environment it took 4 minutes 37 seconds (run
+`ci-6`).
 
 `make finish views` builds the layout, GDS, netlist, abstract, SPEF, SDC per mode and a timing
 model per corner under `build/pje/`. `make signoff` rebuilds all of that and runs the sign-off
 command, the project's own checks (`make measures`: the four-state reset check, the scan shift
 simulation, the two correlations, the channel use and the floorplan check) and the views check
 (`make check_views`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make bench` runs the
-top-level testbench. A clean `make signoff THREADS=4` took 42 minutes in run `release-1`, most of
-it in the sign-off command's DRC, and `signoff run signoff/pje.toml --release` 9 more.
+top-level testbench. A clean `make signoff THREADS=8` took 31 minutes in run `release-1.1`, most of
+it in the sign-off command's DRC, and `signoff run signoff/pje.toml --release` 9 more. `make
+pass_power` gives the power of each pass and pause of the workload.
 
 Make `build/` a link to a folder outside the checkout if you want runs to survive a clean.
 
@@ -98,14 +128,19 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
 
 - The layout tool's timer gives no slew to a net that case analysis holds constant or that a tie cell
   drives, so its repair cannot see them. Final-1 failed sign-off on the scan enable for that reason.
-  The flow now builds the scan enable's and the resets' trees by plan, gives each tied pin its own tie
-  cell, and checks the slew of the test ports' nets with the case analysis lifted; other constant nets
-  that the case analysis makes inside the logic are not checked by the flow, only by sign-off.
-- The bank gaps that review finding R7 asked for carry few nets on the east side (1 and 31) and at
-  most 13.4% of Metal4 on the west, so their reason holds only in part (channel use record).
-- At placement the estimate is pessimistic by 0.29 ns or more on every one of the 1,000 worst
-  endpoints, and the placement goal of -0.485 ns is reported as missed (-0.816 ns); the placement
-  margin of 1.45 ns was set on an earlier flow and a lower one was not tried.
+  The flow builds the scan enable's and the resets' trees by plan, shares each tie cell only among
+  pins within 40 um and keeps those nets from repair, and checks the slew of the test ports' nets with
+  the case analysis lifted; other constant nets inside the logic are checked by sign-off only.
+- Synthesis gates registers only in a view of the constraints that times the reset and test ports as
+  inputs (see `tools/README.rst`). The netlist is proved equal to the RTL, but the view itself is a
+  workaround for the tool.
+- The 256 histogram flags and the write FIFO's entry bits stay ungated, and they draw about 2 mW at
+  their clock pins. Gating them needs an instantiated gate in two units whose locked unit benches do not
+  compile the gate's model.
+- The pass and pause figures come from the layout tool's simulation of the port activity, which reads
+  the passes low (breakdown record); they compare the two releases, and are not absolute.
+- The bank gaps that review finding R7 asked for carry few nets on the east side, so their reason
+  holds only in part (channel use record).
 - The grid has no Metal5 straps over the band, which the plan asked for; the band is fed from
   TopMetal1 through via stacks, and the drop is far within its limit.
 - Two mutants survive, each with a proof that it changes no output: the chunk mask
