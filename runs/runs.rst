@@ -590,3 +590,10 @@ tree (pessimistic in both modes), hold optimism 0.154 ns, channel use 26.1% (sou
 floorplan check and the views check (0.0484 ns inside), and wire delay 13.8% within 10% (FAIL, the listed
 pending row). ``make signoff`` therefore ended with status 1. The excerpts are ``runs/release-1.1-make.txt`` and
 ``runs/release-1.1.txt``.
+
+
+ci-7
+~~~~
+
+``.ci/run`` on a clean clone of commit 3d94760 in ``/work``, with an empty environment apart from ``PATH``
+and ``PDK_ROOT``, passed in 4 minutes 28 seconds, the lock check at 3 of 3.
