@@ -229,6 +229,10 @@ read-only address.
      - ``FIRST_CODE``
      - RO
      - edge at which the first code of the last encode pass left the code-table read
+   * - 0x018
+     - ``SCAN_BYTES``
+     - RO
+     - bytes sent by the active or last encode pass, from release 1.2
    * - 0x040 to 0x06C
      - ``SCRIPT[0..11]``
      - RW
@@ -350,6 +354,32 @@ which the pass's first code left the code-table read, whatever its symbol, EOBn 
 that sends no code, such as a DC refinement pass, leaves it at 0. ``ENCODE`` and ``SCAN`` have no
 meaning while the script is idle.
 
+``SCAN_BYTES``
+~~~~~~~~~~~~~~
+
+``SCAN_BYTES`` is present from release 1.2, the layout that adds it by ECO. Release 1.1 answers
+ERROR at 0x018, as at any address outside the map.
+
+Bits 19:0 count the bytes that the active or last encode pass has sent. Every beat accepted on the
+bitstream output (``m_axis_tvalid`` and ``m_axis_tready`` high) adds the number of set bits of its
+``m_axis_tkeep``, so stuffed zero bytes and the padding byte count, and the empty beat of a scan
+with no byte adds 0. Bits 31:20 read 0. After the beat with ``m_axis_tlast`` the count is the scan's
+length in bytes, which your firmware needs to place the next scan's header. The largest scan that
+the block can send has 125,102 bytes, so the count never wraps (the specification derives the
+figure).
+
+The count is cleared when an encode pass starts and by the core reset. A counting pass, the pause
+between passes and ``hresetn`` alone leave it unchanged. It holds from the beat with
+``m_axis_tlast`` until the next encode pass starts, also when the script is done.
+
+A read crosses to ``clk`` and the core takes the count at one ``clk`` edge during the read. The
+value includes every beat accepted at a ``clk`` edge before the read's address phase ended, and no
+beat accepted after its data phase ended. A read that the master issues once the last beat has
+been accepted, or once ``STATUS`` has shown the pass ended, therefore returns the final count. A read
+during an encode pass returns a count that lies between those two bounds and was the count at some
+edge in between, and a read that follows a ``CONTINUE`` that starts an encode pass returns 0 or a
+count of the new pass.
+
 Requests that meet
 ------------------
 
@@ -383,7 +413,7 @@ ERROR to:
 
 * a transfer of a size other than a word, or at an unaligned address;
 * an address outside the map above;
-* a write to ``ID``, ``BUSY_CYCLES``, ``FIRST_CODE`` or the histogram;
+* a write to ``ID``, ``BUSY_CYCLES``, ``FIRST_CODE``, ``SCAN_BYTES`` or the histogram;
 * any transfer in the core reset window (see below).
 
 Resets

@@ -89,7 +89,7 @@ Units
      - bit packer, 0xFF stuffing, padding, output stream
    * - ``pje_regs``
      - ``clk``
-     - registers, commands, table and histogram access, busy-cycle counter
+     - registers, commands, table and histogram access, busy-cycle counter, scan byte count
    * - ``pje_ahb_slave``
      - ``hclk``
      - AHB-Lite protocol, wait states, error responses
@@ -200,6 +200,24 @@ cycle, and the testbench requires ``BUSY_CYCLES`` to grow by exactly that over e
 An encode pass adds the correction-bit tokens of refinement scans and the packer's output, and
 without back-pressure its length is fixed too, but its rule is not given here. The testbench
 bounds it by the edge of the last beat.
+
+Scan byte count
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``SCAN_BYTES`` (interface document, Registers) to ``pje_regs`` by a functional ECO
+on the routed database of release 1.1. A beat register takes the number of set bits of
+``m_axis_tkeep`` at every accepted beat and 0 otherwise, and the count adds it one edge later. The
+count clears in the cycle after edge 0 of an encode pass, which is before any beat of the pass, and
+only the core reset clears it otherwise. Its 20 flops sit behind one clock gate that opens on a
+nonzero beat and on the clear, and the 4 flops of the beat register run free. The new read word
+takes the code after the last one of the read select, so that no other register's coding changes.
+
+The count needs 17 bits, and has 20. An AC first scan of Y is the longest scan: 300 blocks, each at
+most 63 symbols of a 16-bit code and 10 appended bits (AC coefficients lie within -1023 to 1023),
+and one EOBn of at most 30 bits, give 500,400 bits or 62,550 bytes. With the padding byte, and a
+stuffed zero after every byte in the worst case, that is 125,102 bytes, below 2^17. A refinement scan
+spends at most 17 bits on a position and a DC scan of three components 27 bits on each of 480
+blocks, so neither comes close. The count therefore never wraps.
 
 Memories
 --------
