@@ -160,6 +160,30 @@ endef
 # Clock tree, routing, ECO, finishing and views
 include flow/backend.mk
 
+# Patched copy of the sources for release 1.2
+# The ECO's changes to the RTL, the model and the benches stand as patches in eco/, applied in their name
+# order to a copy, so that rtl/, tb/, model/ and tests/ stay as release 1.1 has them. The copy's
+# design.json has its paths under the copy, apart from the bench's data, which the patches leave alone.
+ECO_SRC = $(BUILD)/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(shell find rtl tb model tests -type f -not -path '*__pycache__*' | sort) design.json
+
+.PHONY: eco_source
+eco_source: $(BUILD)/eco/design.json
+
+$(BUILD)/eco/source.sha256: FORCE
+	$(call input_hash,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(BUILD)/eco/design.json: $(BUILD)/eco/source.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "make: applying $$patch"; \
+		patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC) > $@
+
 # Sign-off: the command's every check, then the project's own checks
 # Each check runs whatever the others gave, and the target fails if any failed. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv after a change that moves the figures.
