@@ -220,3 +220,102 @@ Cases worked without a fault, all on run pje-cg-A:
   behaviour are covered.
 * Shared ties. No tie net drives more than 8 pins, and none reaches a scan enable, a scan input or a
   test enable of a clock gate.
+
+SCAN_BYTES review
+-----------------
+
+The specification's change for ``SCAN_BYTES`` and the ECO plan were reviewed by reading, against the
+requirements, before the patch was written. The reviewer read the RTL of release 1.1, the flow
+scripts, and release 1.1's routed DEF and chain record, and ran no simulation. The specification's
+behaviour and the width held. The findings are all on how the new flops join the frozen layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - E1
+     - Swapping the new flops as the floorplan stage does puts 24 ``SCE`` pins and the gate's test
+       enable on the ``scan_en`` port net, which drives only 2 tree buffers in release 1.1. It then
+       has 27 loads against the fanout limit of 8, and becomes the untimed net that reached 1.50 ns
+       of slew before the scan enable trees were built.
+     - high
+     - The stage connects each new test pin to the nearest leaf of the scan enable trees that has
+       room, and adds a leaf buffer where none has.
+     - sign-off electrical and slack in both modes, the shift simulation
+     - open
+   * - E2
+     - With ``scan_mode`` at 0 the core reset, its tree and the reset synchronizer's last stage
+       ``u_core_reset.stage[1]`` have the same function. If the cone copy picks the stage, shift data
+       resets the new flops and the chain fails. If it picks a tree net, that net exceeds 8 loads.
+     - high
+     - Reset, clock and test pins are never matched by function. The stage connects each new
+       ``RESET_B`` to the nearest leaf of the core reset tree with room, or a new leaf buffer.
+     - equivalence, the four-state reset check, the shift simulation
+     - open
+   * - E3
+     - 856 of 978 clock nets with flops lie behind a clock gate, and the three nearest to
+       ``pje_regs`` are gated. A beat register on a closed branch keeps a stale 8, which holds the
+       count's gate open, so the count adds 8 at every edge. The nearest ungated leaf has 7 sinks, and
+       20 flops on one new gate exceed the limit of 8.
+     - high
+     - New clock pins go only on leaves that reach ``clk`` through buffers alone and have room, or on
+       a new leaf buffer from such a net. The count's gate drives its 20 flops through new clock
+       buffers of at most 8 sinks each.
+     - equivalence, sign-off electrical and clocks, the patched bench on the ECO netlist (gate
+       simulation)
+     - open
+   * - E4
+     - The stage writes no chain record, so the shift simulation finds 24 flops on no chain. Links from
+       ungated to gated branches carry shift hold risk, and the plan does not name the modes of hold
+       repair.
+     - medium
+     - The stage writes the ECO's chain record with the new run in its chain (417 to 441 flops) and
+       repairs hold in both modes.
+     - shift simulation 16 of 16 on the ECO layout, sign-off hold in shift mode
+     - open
+   * - E5
+     - Setup repair may widen locked start cells, which cannot be legalized without moving a
+       neighbour, against the frozen placement and the goal of no moved cell.
+     - medium
+     - Start cells are dont_touch during repair, which buffers from new cells instead.
+     - the stage's legality check, ``cells_moved`` and ``cells_resized`` of the frozen check
+     - open
+   * - E6
+     - The bound of 1,500 rerouted nets covers only nets whose pins change, while the frozen check
+       also counts the neighbours that the router moves, up to as many again.
+     - low
+     - The goal is the plan's bound with the neighbours, 3,000 nets.
+     - ``nets_rerouted`` of the frozen check
+     - open
+
+Cases worked without a fault:
+
+* Read edge. The address phase ends at an ``hclk`` edge A, and the core samples the read at the 7th
+  ``clk`` edge after A at the earliest (8th or 9th in most reads, later behind queued writes or a
+  command). The count includes beats up to 2 edges before the sample, so a read includes every beat
+  accepted before A, and the sample falls before the data phase ends.
+* Last beat. With the last beat accepted at edge L, a read sampled at L misses the beats of L-1 and L,
+  one sampled at L+1 misses the last beat, and from L+2 every read returns the final count. A read
+  issued after L, or after a ``STATUS`` read that shows the pass ended, returns the final count.
+* Back-pressure. The count holds while ``m_axis_tready`` is low and adds each beat once.
+* A scan with no byte reads 0 from edge 1 of its encode pass.
+* Counting passes, the pause between passes, ``DONE`` and a ``START`` after ``DONE`` leave the count.
+* ``rst_n`` alone clears the count at once, and the first read after the core reset window returns
+  0. ``hresetn`` alone leaves the count and the pass running, and a read captured in that reset is
+  served after it with the count at its own sample edge.
+* A read right behind a ``CONTINUE`` that starts an encode pass returns 0 (sample at about 9 edges
+  after the command, the clear at 2). A read racing ``START`` returns the last encode pass's count.
+* Scan shift and capture, once E1, E2 and E4 are fixed: the new gate is open in shift, the chain stays
+  within 600 flops, and capture follows from flops that scan loads.
+* Width. 300 x (63 x 26 + 30) bits = 62,550 bytes, with the padding byte and stuffing 125,102 bytes,
+  below 2^17.
+* Read-select codes. The select register is binary (``WORD_NONE`` is 1010), so the new code 1011
+  leaves the others alone. Word 7 still answers ERROR.
+* Size. The kit has no full adder, so the adders take about 95 cells and the whole change about 180
+  before repair, within the goal of 500.

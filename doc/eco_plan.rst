@@ -38,17 +38,21 @@ Expected size
 The resynthesized netlist should differ from release 1.1's in these parts:
 
 * 24 new flops, the 20 of the count behind one new clock gate and the 4 of the beat register;
-* the population count of ``m_axis_tkeep`` and a 20-bit adder, about 70 cells;
+* the population count of ``m_axis_tkeep`` and a 20-bit adder, about 95 cells, since the kit has no
+  full adder;
 * the clear and the gate's enable, about 5 cells;
 * the decode of word 6 on the AHB side and in the read select, and one more input to bits 19:0 of
   the read-data multiplexer, about 40 cells.
 
-That is about 140 cells before repair. Timing repair, hold cells and the scan link add a few dozen.
+That is about 180 cells before repair. Timing repair, hold cells and the scan link add a few dozen.
 The goal of 500 added cells leaves room for a multiplexer that synthesis restructures more widely
 than this.
 
 ECO stage
 ---------
+
+Steps 5, 6 and 8 below were fixed after the review of the change (design review, SCAN_BYTES
+review, findings E1 to E5).
 
 The stage runs on ``final.odb`` of release 1.1 as make builds it, in ``build/pje_eco``.
 
@@ -62,16 +66,20 @@ The stage runs on ``final.odb`` of release 1.1 as make builds it, in ``build/pje
    nets are named ``eco_`` and then the register or port that they serve.
 4. Reconnect the changed registers' inputs to the copies, and remove the cells that the change
    leaves without a load.
-5. Swap the new flops for their scan twins, as the floorplan stage does, and insert them into the
-   ``clk`` chain whose flops lie nearest, in one run ordered by location. That chain stays under its
-   limit of 600 flops.
-6. Connect the new clock gate and the beat register to the ``clk`` tree's leaf net nearest them,
-   and the gate's test enable to ``scan_en``, as for every other gate. The count's flops hang on the
-   new gate.
+5. Swap the new flops for their scan twins and insert them into the ``clk`` chain whose flops lie
+   nearest, in one run ordered by location. That chain stays under its limit of 600 flops, and the
+   stage writes the ECO's chain record.
+6. Connect clock, reset and test pins by rule, never by function, since with ``scan_mode`` at 0 the
+   reset synchronizer's last stage has the core reset's function. The new clock gate and the beat
+   register go on leaves of the ``clk`` tree that reach the port through buffers alone and have room
+   under the fanout limit of 8, or on a new leaf buffer. The gate drives the count's 20 flops through
+   new clock buffers of at most 8 sinks each. Each new ``RESET_B`` goes on a leaf of the core reset
+   tree, and each new test pin on a leaf of the scan enable trees, again with room or a new leaf buffer.
 7. Remove the fill, place each new cell at the centre of the pins that it joins, and legalize with
    every start cell locked, so that only new cells move.
-8. Repair setup and hold on the new and changed nets with the release's margins, on estimated wires
-   and then on extracted ones, with start cells locked again at each legalization.
+8. Repair setup and hold in both modes on the new and changed nets with the release's margins, on
+   estimated wires and then on extracted ones. Start cells are dont_touch during repair, so that
+   none is resized, and locked at each legalization.
 9. Reroute incrementally: the wires of every net whose pins changed are removed, global routing
    adds their guides, and detailed routing routes them. Then fill, write the DEF, the GDS and the
    views.
@@ -84,7 +92,8 @@ Frozen layout
 The ECO's sign-off configuration starts from release 1.1's routed database and keeps its ports,
 pins, pin order, outline, placement and clock tree. Two kinds of exception are named there, each
 with its reason: the cells that the change leaves dead, which are removed, and the new sinks of the
-``clk`` tree (the new clock gate and the beat register).
+``clk`` tree (the new clock gate and clock buffers, and the beat register), with the tree, reset and
+scan enable leaves that gain a pin.
 
 Rerouted nets
 ~~~~~~~~~~~~~
@@ -93,8 +102,9 @@ A net must be rerouted when one of its pins changes. Each new cell drives one ne
 load to up to four nets, and each removed cell frees one net and unloads up to four. At about 200
 added and 100 removed cells, that is at most 1,500 nets, most of them shared between neighbours, so
 some 400 in practice. The detailed router also moves wires of neighbouring nets where a new wire
-needs their tracks, up to as many again. The goal ``nets_rerouted`` is therefore at most 1,500, the
-bound above, and the record gives the figure and how many of those nets had no pin change.
+needs their tracks, up to as many again, and the frozen check counts those too. The goal
+``nets_rerouted`` is therefore at most 3,000, and the record gives the figure and how many of those
+nets had no pin change.
 
 Verification
 ------------

@@ -128,4 +128,4 @@ max = 740000
 # The ECO plan's bound on rerouted nets
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 3000
