@@ -159,6 +159,7 @@ endef
 
 # Clock tree, routing, ECO, finishing and views
 include flow/backend.mk
+include flow/eco.mk
 
 # Sign-off: the command's every check, then the project's own checks
 # Each check runs whatever the others gave, and the target fails if any failed. SIGNOFF_FLAGS=--record
