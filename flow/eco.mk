@@ -1,38 +1,20 @@
 # Functional ECO on the routed database of the release
+# The patched copy of the sources comes from the Makefile's eco_source, whose last output is the copy's
+# design description.
 
-ECO_DIR = $(BUILD)/eco
-ECO_SOURCE = $(ECO_DIR)/src
+ECO_COPY = $(BUILD)/eco/design.json
 ECO_RUN_DIR = $(BUILD)/$(DESIGN)_eco
 ECO_START ?= $(RUN_DIR)/final.odb
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCE_FILES = $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' -not -name '*.pyc' | sort)
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_RTL_FILES = $(addprefix $(BUILD)/eco/src/,$(RTL_FILES))
 ECO_VIEW_DIR = $(ECO_RUN_DIR)/views
 ECO_LIB = $(FLOW_LIB) flow/lib/functional_eco.tcl flow/$(DESIGN)/functional_eco.tcl scripts/eco_compare.py
 
-.PHONY: eco_source eco_synth eco_layout eco_finish eco_views
-
-# Patched copy of the sources
-eco_source: $(ECO_DIR)/source.done
-
-$(ECO_DIR)/source.sha256: FORCE
-	$(call input_hash,$(ECO_SOURCE_FILES) $(ECO_PATCHES),$(ECO_PATCHES))
-
-$(ECO_DIR)/source.done: $(ECO_DIR)/source.sha256
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model tests $(ECO_SOURCE)/
-	@for patch in $(abspath $(ECO_PATCHES)); do \
-		echo "make: applying $$patch"; \
-		patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@echo "make: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
-	touch $@
+.PHONY: eco_synth eco_layout eco_finish eco_views
 
 # Synthesis of the patched copy with the release's script and constraints
 eco_synth: $(ECO_RUN_DIR)/1_synth.v
 
-$(ECO_RUN_DIR)/1_synth.sha256: $(ECO_DIR)/source.done $(TECH_FILES) FORCE
+$(ECO_RUN_DIR)/1_synth.sha256: $(ECO_COPY) $(TECH_FILES) FORCE
 	$(call input_hash,$(ECO_RTL_FILES) $(SDC) tools/synth.tcl $(TECH_FILES),$(TOP) $(RTL_FILES))
 
 $(ECO_RUN_DIR)/1_synth.v: $(ECO_RUN_DIR)/1_synth.sha256
