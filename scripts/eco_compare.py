@@ -639,6 +639,7 @@ def main():
     parser.add_argument("--patterns", type=int, default=1 << 20, help="random patterns, a multiple of 65536")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--reference", help="copy of the new netlist to write, with its clock gates named as in the layout")
     parser.add_argument("--rare", type=int, default=64,
                         help="a net that differs from a constant in fewer patterns is never matched")
     args = parser.parse_args()
@@ -752,6 +753,13 @@ def main():
     print("eco_compare: %d patterns in %d passes over %d sources, scan_en and scan_mode held" % (
         total, passes, len(source_keys)))
 
+    buses = defaultdict(list)
+    for index, key in enumerate(source_keys):
+        found = re.fullmatch(r"(.*)\[(\d+)\]", key)
+        if found:
+            buses[found.group(1)].append((int(found.group(2)), index))
+    buses = {name: [index for bit, index in sorted(members)] for name, members in buses.items() if len(members) > 1}
+
     def digest():
         return hashlib.blake2b(digest_size=16)
 
@@ -773,6 +781,17 @@ def main():
         block = np.where(mode == 5, ~low3, block)
         block = np.where(mode == 6, low5, block)
         block = np.where(mode == 7, ~low5, block)
+        # Give each bus a small value in half of the patterns, so that decodes of low addresses and states
+        # are met about 2^(n-6) times as often as with independent bits
+        for members in buses.values():
+            width = min(len(members), 6)
+            values = generator.integers(0, 1 << width, size=patterns_per_pass, dtype=np.uint64)
+            chosen = generator.integers(0, 1 << 63, size=words_per_pass, dtype=np.uint64) | \
+                (generator.integers(0, 2, size=words_per_pass, dtype=np.uint64) << np.uint64(63))
+            for bit, index in enumerate(members):
+                small = (values >> np.uint64(bit)) & np.uint64(1) if bit < width else np.zeros_like(values)
+                small = np.packbits(small.astype(np.uint8), bitorder="little").view(np.uint64)
+                block[index] = (chosen & small) | (~chosen & block[index])
         words = {key: block[index] for index, key in enumerate(source_keys)}
         results = {}
         for label, circuit, points in (("release", release, release_points), ("new", new, new_points)):
@@ -993,12 +1012,14 @@ def main():
         sinks = sorted(key for key, source in new_clock.items() if source == ("gate", gate))
         base = name_base(new.registers[sinks[0]]) if sinks else "gate"
         name = "%s%s_gate" % (args.prefix, base)
+        number = 1
         while name in patch.taken:
-            name += "_1"
+            number += 1
+            name = "%s%s_gate%d" % (args.prefix, base, number)
         gate_cells[gate] = name
         patch.add_cell(new.netlist.instances[gate][0], name)
         cell = new.master(gate)
-        output = "%s%s_clock" % (args.prefix, base)
+        output = name.replace("_gate", "_clock", 1)
         patch.add_net(output)
         patch.connections.append((name, cell.gate["output"], output))
         source = trace_clock(new, new.pins(gate)[cell.gate["clock"]])
@@ -1093,10 +1114,37 @@ def main():
         sys.exit(1)
 
     write_patch(args, patch, changed, added, total)
+    if args.reference:
+        names = {gate: old for gate, old in gate_map.items() if old}
+        names.update(gate_cells)
+        write_reference(args.new, args.reference, names)
     print("eco_compare: summary: %d endpoints changed, %d new, %d cells copied, %d cells swept, %d nets swept" % (
         len(changed), len(added), len(patch.cells), len(patch.removed) + len(patch.removed_antennas),
         len(set(patch.removed_nets))))
     print("eco_compare: wrote %s" % args.patch)
+
+
+def write_reference(source, target, names):
+    """Copy the new netlist with its clock gates named as in the patched layout."""
+    pattern = re.compile(r"^(\s*\S+\s+)(\\\S+ |[A-Za-z_][A-Za-z0-9_$]*)(\s*\()")
+    renamed = 0
+    with open(source) as channel, open(target, "w") as output:
+        for line in channel:
+            found = pattern.match(line)
+            if found:
+                name = found.group(2)
+                plain = name[1:-1] if name.startswith("\\") else name
+                if plain in names and names[plain] != plain:
+                    line = found.group(1) + verilog_name(names[plain]) + line[found.end(2):]
+                    renamed += 1
+            output.write(line)
+    print("eco_compare: wrote %s, %d clock gates renamed as in the layout" % (target, renamed))
+
+
+def verilog_name(name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return "\\" + name + " "
 
 
 def write_patch(args, patch, changed, added, total):

@@ -120,7 +120,8 @@ write_verilog -remove_cells [get_lib_cells $::flow(eco_fill_pattern)] $release_n
 set python [expr {[info exists ::env(ECO_PYTHON)] ? $::env(ECO_PYTHON) : "python3"}]
 set command [list $python [file join [file dirname [file dirname $flow_lib]] scripts eco_compare.py] \
     --release $release_netlist --new $new_netlist --liberty $tech/typ.lib --patch $patch \
-    --patterns $::flow(eco_patterns) --prefix $::flow(eco_prefix)]
+    --patterns $::flow(eco_patterns) --prefix $::flow(eco_prefix) \
+    --reference [file join $::flow(run) eco_reference.v]]
 foreach macro $::flow(macros) {
     lappend command --macro $tech/${macro}_typ.lib
 }
