@@ -159,6 +159,7 @@ endef
 
 # Clock tree, routing, ECO, finishing and views
 include flow/backend.mk
+include flow/eco.mk
 
 # Patched copy of the sources for release 1.2
 # The ECO's changes to the RTL, the model and the benches stand as patches in eco/, applied in their name
