@@ -884,8 +884,16 @@ def main():
             return resolved[net]
         source = new.driver.get(net)
         if source and source[0] == "port" and net in release.driver:
+            # Take an input through the release's port buffer, so that no new logic meets the port
             resolved[net] = net
-            return net
+            loads = release.loads.get(net, [])
+            if len(loads) == 1 and loads[0][0] != "port" and is_buffer(release, loads[0][0]):
+                buffer, _ = loads[0]
+                cell = release.master(buffer)
+                for pin, output in release.pins(buffer).items():
+                    if pin in cell.outputs and cell.outputs[pin] == "A":
+                        resolved[net] = output
+            return resolved[net]
         found, inverted = match(net)
         if found and not inverted:
             resolved[net] = found

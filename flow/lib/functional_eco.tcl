@@ -235,7 +235,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 puts "eco: removed $fill fill cells"
 global_route -start_incremental
-array set ::eco {added {} reconnected {} clocks {} resets {} tests {} removed {}}
+array set ::eco {added {} reconnected {} clocks {} resets {} tests {} removed {} shared {}}
 source $patch
 puts "eco: patch created [llength $::eco(added)] cells, moved [llength $::eco(reconnected)] endpoints,\
     removed [llength $::eco(removed)] cells"
@@ -399,10 +399,14 @@ proc nearest_net {x y nets} {
     return $best
 }
 
-# Connect a pin to a net whose hold from repair is lifted for the connection alone
+# Connect a pin to a net, lifting the hold from repair of both nets for the connection alone
 proc connect_held {iterm net} {
-    if {[$iterm getNet] ne "NULL"} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $old_held
     }
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
@@ -424,61 +428,107 @@ proc connect_nearest {iterms nets} {
     }
 }
 
-# Hang a group of pins on a tree of its own below the net nearest their centre, and hold it from repair
+# Nets of a tree that feed its sinks, as against those that feed only its own buffers
+proc leaf_nets {nets} {
+    set leaves {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+                lappend leaves $net
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+# Distance from a point to the nearest pin of a net
+proc net_distance {net x y} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$best eq "" || $distance < $best} { set best $distance }
+    }
+    return $best
+}
+
+# Hang a group of pins on the leaves of a tree, a few pins at a time, and hold what is added from repair
 # like the release's reset and scan enable trees
+# The pins are split by location into clusters that a leaf buffer can drive. A cluster joins the nearest leaf
+# if it has room. Otherwise the release's leaves are full, so a new buffer on the nearest leaf takes the
+# cluster together with that leaf's own sink nearest the cluster, and the leaf keeps its load count.
 proc connect_group {iterms nets kind prefix} {
-    if {[llength $iterms] == 1} {
-        connect_nearest $iterms $nets
-        return
-    }
-    lassign [pins_centre $iterms] x y
-    set best [nearest_net $x $y $nets]
-    if {$best eq ""} {
-        flow_fail "eco: no $kind net with room for [llength $iterms] pins"
-        return
-    }
-    set net [lindex $best 0]
-    set ::flow(tree_nets) {}
-    set ::flow(tree_cells) {}
-    foreach iterm $iterms {
-        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    }
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    if {[llength $iterms] <= $::flow(max_fanout)} {
-        set master [tree_buffer [lmap iterm $iterms {
+    set leaves [leaf_nets $nets]
+    set points [lmap iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        list $iterm [$box xCenter] [$box yCenter]
+    }]
+    set count 0
+    foreach cluster [split_points $points [expr {$::flow(max_fanout) - 1}]] {
+        set cluster_pins [lmap point $cluster {lindex $point 0}]
+        lassign [pins_centre $cluster_pins] x y
+        set best ""
+        foreach net $leaves {
+            set distance [net_distance $net $x $y]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+        }
+        if {$best eq ""} {
+            flow_fail "eco: no $kind leaf for [llength $cluster] pins"
+            continue
+        }
+        set leaf [lindex $best 0]
+
+        # Join the leaf where it has room
+        if {[load_count $leaf] + [llength $cluster] <= $::flow(max_fanout)} {
+            foreach iterm $cluster_pins { connect_held $iterm $leaf }
+            puts [format "eco: %d %s pins on %s, %.1f um from their centre" [llength $cluster] $kind \
+                [$leaf getName] [microns [lindex $best 1]]]
+            continue
+        }
+
+        # Pick the leaf's sink nearest the cluster to share the new buffer
+        set moved ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal] || [lsearch -exact $::eco(added) [[$iterm getInst] getName]] >= 0} continue
             set box [[$iterm getInst] getBBox]
-            list $iterm [$box xCenter] [$box yCenter]
-        }] $x $y]
-        set inst [odb::dbInst_create [flow_block] $master ${prefix}_1]
+            set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+            if {$moved eq "" || $distance < [lindex $moved 1]} { set moved [list $iterm $distance] }
+        }
+        if {$moved eq ""} {
+            flow_fail "eco: no sink of [$leaf getName] to share a buffer with [llength $cluster] $kind pins"
+            continue
+        }
+        set moved [lindex $moved 0]
+        set sinks [concat $cluster [list [list $moved {*}[pins_centre [list $moved]]]]]
+
+        # Add the buffer at the cluster's centre
+        set name ${prefix}_[incr count]
+        set master [tree_buffer $sinks $x $y]
+        set inst [odb::dbInst_create [flow_block] $master $name]
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED
-        set branch [odb::dbNet_create [flow_block] ${prefix}_1_net]
-        foreach iterm $iterms { $iterm connect $branch }
+        set branch [odb::dbNet_create [flow_block] ${name}_net]
+        set moved_name [[$moved getInst] getName]/[[$moved getMTerm] getName]
+        connect_held $moved $branch
+        foreach iterm $cluster_pins { connect_held $iterm $branch }
         [$inst findITerm $::flow(tree_output)] connect $branch
-        [$inst findITerm $::flow(tree_input)] connect $net
-        set ::flow(tree_nets) [list ${prefix}_1_net]
-        set ::flow(tree_cells) [list ${prefix}_1]
-        puts "eco: $kind pins hang on ${prefix}_1 below [$net getName]"
-    } else {
-        build_tree $net $iterms $kind $prefix
-        set ::flow(tree_nets) [lrange $::flow(tree_nets) 0 end-1]
-    }
-    $net setDoNotTouch $held
-    foreach name $::flow(tree_cells) {
+        connect_held [$inst findITerm $::flow(tree_input)] $leaf
         lappend ::eco(added) $name
-        [eco_find_inst $name] setDoNotTouch 1
+        lappend ::eco(shared) $moved_name
+        $inst setDoNotTouch 1
+        $branch setDoNotTouch 1
+        puts [format "eco: %d %s pins and %s on %s below %s, %.1f um from their centre" [llength $cluster] $kind \
+            $moved_name $name [$leaf getName] [microns [lindex $best 1]]]
     }
-    foreach name $::flow(tree_nets) {
-        [eco_find_net $name] setDoNotTouch 1
-    }
-    puts [format "eco: %d %s pins below %s, %.1f um from their centre" [llength $iterms] $kind [$net getName] \
-        [microns [lindex $best 1]]]
 }
 
 # Connect the clocks
 # A new gate and every ungated new flop go on the nearest leaf of the clock tree with room. Flops on a new
-# gate hang on its output, through a small tree when they are more than the fanout limit.
+# gate hang on clock buffers below it, a buffer for each group of nearby flops, as the release's clock tree
+# has a buffer below each of its gates. A gate that drives its flops directly breaks the clock slew limit.
 set gated {}
 foreach clock $::eco(clocks) {
     lassign $clock name pin source
@@ -501,18 +551,26 @@ dict for {gate sinks} $gated {
     foreach output [[eco_find_inst $gate] getITerms] {
         if {[$output isOutputSignal]} { set net [$output getNet] }
     }
-    if {[llength $sinks] <= $::flow(max_fanout)} {
-        foreach iterm $sinks { $iterm connect $net }
-        continue
-    }
-    set ::flow(tree_nets) {}
-    set ::flow(tree_cells) {}
-    build_tree $net $sinks clock ${gate}_tree
-    foreach name $::flow(tree_cells) {
+    set points [lmap iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        list $iterm [$box xCenter] [$box yCenter]
+    }]
+    set count 0
+    foreach group [split_points $points $::flow(max_fanout)] {
+        set group_pins [lmap point $group {lindex $point 0}]
+        lassign [pins_centre $group_pins] x y
+        set name ${gate}_clock_[incr count]
+        set master [[ord::get_db] findMaster $::flow(eco_gate_buffer)]
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block ${name}_net]
+        $branch setSigType CLOCK
+        foreach iterm $group_pins { $iterm connect $branch }
+        [$inst findITerm $::flow(tree_output)] connect $branch
+        [$inst findITerm $::flow(tree_input)] connect $net
         lappend ::eco(added) $name
-    }
-    foreach name $::flow(tree_nets) {
-        [eco_find_net $name] setSigType CLOCK
+        puts "eco: [llength $group_pins] flops on $name below $gate"
     }
 }
 

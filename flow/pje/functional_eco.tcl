@@ -14,3 +14,6 @@ set ::flow(eco_chains) {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 # Repair rounds on extracted wires, and antenna rounds after them
 set ::flow(eco_rounds) 3
 set ::flow(eco_antenna_rounds) 3
+
+# Clock buffer below each new clock gate, the size that the release's tree mostly has there
+set ::flow(eco_gate_buffer) sg13g2_buf_4
