@@ -104,8 +104,29 @@ reason = "a FIFO word is read only once the synchronized write pointer shows it 
 [frozen]
 start = "build/pje/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "filled in from the first ECO run"
+# The clock tree's new sinks and cells, then the cells that the change leaves dead, as the ECO stage's
+# patch removes them (eco_remove_cell in build/pje_eco/eco_patch.tcl)
+except = [
+    "eco_scan_bytes_gate*", "u_regs.scan_bytes*", "u_regs.beat_bytes*",
+    "_27589_", "_31895_", "_47060_", "_47061_", "_47062_", "_47063_", "_47236_", "_47237_",
+    "_47238_", "_47239_", "_47240_", "_47242_", "_47243_", "_47244_", "_47245_", "_47246_",
+    "_47247_", "_47249_", "_47250_", "_47251_", "_47252_", "_48680_", "_48686_", "_48689_",
+    "_48690_", "_48692_", "_48693_", "_48694_", "_48723_", "_48724_", "_48726_", "_48727_",
+    "_48739_", "_48740_", "_48741_", "_48742_", "_48743_", "_48744_", "_48745_", "_48747_",
+    "_48758_", "_48760_", "_48761_", "_48763_", "_48764_", "_48765_", "_48768_", "_48774_",
+    "_48775_", "_48777_", "_48778_", "_48789_", "_48790_", "_48807_", "_48808_", "_48817_",
+    "_48818_", "_48819_", "_48820_", "_48821_", "_48824_", "_48830_", "_48831_", "_48832_",
+    "_48833_", "_48834_", "_48843_", "_48844_", "_48845_", "_48846_", "_48847_", "_48850_",
+    "_48856_", "_48857_", "_48858_", "_48859_", "_48860_", "_48871_", "_48872_", "_48873_",
+    "_48885_", "_48886_", "_48889_", "_48895_", "_48896_", "_48898_", "_48899_", "_48909_",
+    "_48910_", "_48911_", "_48920_", "_48921_", "_48922_", "_48923_", "_48926_", "_48932_",
+    "_48934_", "_48935_", "_48936_", "_48946_", "_48947_", "_48948_", "_48949_", "_48952_",
+    "_48958_", "_48959_", "_48960_", "_48961_", "_48962_", "fanout14950", "rebuffer10166", "rebuffer10167",
+    "rebuffer10429", "rebuffer10430", "rebuffer10431", "rebuffer10432", "rebuffer10433", "rebuffer10434", "rebuffer10435", "rebuffer10436",
+    "rebuffer10437", "rebuffer10438", "rebuffer10439", "rebuffer13996", "rebuffer14032", "rebuffer14033", "rebuffer14034", "rebuffer15733",
+    "rebuffer15734", "rebuffer15744", "rebuffer9991", "rebuffer9993", "rebuffer9994",
+]
+reason = "The clock tree gains the 24 new flops (scan_bytes and beat_bytes), the four clock gates of scan_bytes and a clock buffer below each gate. Placement loses 133 cells of the read-data multiplexer and the address decode that the new register replaces. No start cell moves."
 
 # ECO goals
 [[goal]]
