@@ -20,7 +20,7 @@ TECH_FILES = $(addprefix $(TECH_DIR)/,tech.lef cells.lef slow.lib typ.lib fast.l
 FLOW_LIB = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/plan.tcl $(FLOW_TRIAL)
 BLOCK_SETUP = flow/$(DESIGN)/setup.tcl
 
-.PHONY: measures pass_power ci model_test unit_test bench bench_signoff flow_ci early all tech synth floorplan place detail_place cts route finish signoff equivalence equivalence_synth \
+.PHONY: measures pass_power ci model_test unit_test bench bench_signoff bench_signoff_eco flow_ci early all tech synth floorplan place detail_place cts route finish signoff equivalence equivalence_synth \
 	equivalence_place check_floorplan pictures versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -31,7 +31,7 @@ PYTHON ?= $(if $(PJE_PYTHON),$(PJE_PYTHON),python3)
 SIGNOFF ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: model_test unit_test bench_signoff flow_ci
+ci: model_test unit_test bench_signoff bench_signoff_eco flow_ci
 	@echo "ci: passed"
 
 # Model tests, the generated cases against a fresh run of their generator, and the independent decode
@@ -50,6 +50,11 @@ bench:
 
 bench_signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+
+# The patched copy of release 1.2 under its own configuration
+CI_ECO_CHECKS ?= lock,design,bench
+bench_signoff_eco: eco_source
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only $(CI_ECO_CHECKS)
 
 flow_ci: detail_place equivalence early check_floorplan
 
@@ -185,14 +190,19 @@ $(BUILD)/eco/design.json: $(BUILD)/eco/source.sha256
 	done
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) > $@
 
-# Sign-off: the command's every check, then the project's own checks
+# Sign-off: the command's every check, then the project's own checks, on release 1.1's layout and then on
+# the ECO layout of release 1.2
 # Each check runs whatever the others gave, and the target fails if any failed. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv after a change that moves the figures.
+# renews runs/signoff.csv after a change that moves the figures. The two sign-off runs go one after the
+# other, since each takes most of the machine.
 signoff: finish views
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) measures || status=1; \
 	$(MAKE) check_views || status=1; \
+	$(MAKE) eco_finish eco_views || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco_measures || status=1; \
 	echo "make: signoff status $$status"; \
 	exit $$status
 
@@ -207,6 +217,19 @@ measures: finish
 	$(PNR_RUN) scripts/channel_use.tcl || status=1; \
 	$(PNR_RUN) scripts/check_floorplan.tcl || status=1; \
 	echo "make: measures status $$status"; \
+	exit $$status
+
+# The project's own checks on the ECO layout
+# The correlation and channel measures read the stage databases of a full flow run, which the ECO layout
+# does not have, so they stand for release 1.1's layout alone.
+.PHONY: eco_measures
+eco_measures: eco_finish eco_views
+	status=0; \
+	bash tb/run_x_check.sh $(ECO_SRC)/rtl || status=1; \
+	RUN_DIR=$(ECO_RUN_DIR) bash scripts/scan_shift.sh $(ECO_VIEW_DIR)/$(TOP).v $(ECO_RUN_DIR)/8_eco.chains || status=1; \
+	$(PYTHON_EXE) scripts/check_views.py $(ECO_RUN_DIR) || status=1; \
+	RUN_DIR=$(ECO_RUN_DIR) $(PNR_RUN) scripts/check_views.tcl || status=1; \
+	echo "make: eco_measures status $$status"; \
 	exit $$status
 
 # Power of each pass and pause of the workload, played on a finished layout at the typical corner
