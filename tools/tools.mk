@@ -15,6 +15,9 @@ PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 # Pictures: the open tool reads the DEF, since it cannot read the layout tool's database
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
 
+# Pictures with highlighted cells, which need the open tool's GUI commands; the script exits by itself
+HIGHLIGHT_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -gui -no_splash
+
 # Equivalence: reference, job and run for one netlist
 EQUIV_RUN = tools/eqcheck.sh
 
