@@ -71,3 +71,7 @@ $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_VIEW_DIR)/views.sha256
 	@VIEW_CORNER=$* RUN_DIR=$(ECO_RUN_DIR) $(PNR_RUN) flow/lib/finish.tcl > $(ECO_VIEW_DIR)/$*.log 2>&1 \
 		|| { tail -20 $(ECO_VIEW_DIR)/$*.log; exit 1; }
 	@grep -E "^flow: " $(ECO_VIEW_DIR)/$*.log
+
+# Picture of the new cells in the release's placement, for the README
+doc/eco_layout.png: FORCE
+	DEF=$(ECO_RUN_DIR)/final.def IMAGE=$@ $(HIGHLIGHT_RUN) flow/lib/eco_picture.tcl
