@@ -70,15 +70,18 @@ The stage runs on ``final.odb`` of release 1.1 as make builds it, in ``build/pje
    nearest, in one run ordered by location. That chain stays under its limit of 600 flops, and the
    stage writes the ECO's chain record.
 6. Connect clock, reset and test pins by rule, never by function, since with ``scan_mode`` at 0 the
-   reset synchronizer's last stage has the core reset's function. The new clock gate and the beat
-   register go on leaves of the ``clk`` tree that reach the port through buffers alone and have room
-   under the fanout limit of 8, or on a new leaf buffer. The gate drives the count's 20 flops through
-   new clock buffers of at most 8 sinks each. Each new ``RESET_B`` goes on a leaf of the core reset
-   tree, and each new test pin on a leaf of the scan enable trees, again with room or a new leaf buffer.
+   reset synchronizer's last stage has the core reset's function. The new clock gates and the beat
+   register go on the nearest leaves of the ``clk`` tree that reach the port through buffers alone and
+   have room under the fanout limit of 8. Each gate drives its flops through one new clock buffer, as
+   the release's gates do. The new ``RESET_B`` pins are split by location into clusters of at most
+   seven, and each cluster goes on the nearest leaf of the core reset tree. The release fills its
+   leaves to the limit, so a cluster gets a new buffer on that leaf, which it shares with the leaf's
+   own sink nearest the cluster, and the leaf keeps its load count. The test pins go on the scan enable
+   trees in the same way.
 7. Remove the fill, place each new cell at the centre of the pins that it joins, and legalize with
    every start cell locked, so that only new cells move.
 8. Repair setup and hold in both modes on the new and changed nets with the release's margins, on
-   estimated wires and then on extracted ones. Start cells are dont_touch during repair, so that
+   extracted wires, in up to three rounds. Start cells are dont_touch during repair, so that
    none is resized, and locked at each legalization.
 9. Reroute incrementally: the wires of every net whose pins changed are removed, global routing
    adds their guides, and detailed routing routes them. Then fill, write the DEF, the GDS and the
@@ -92,8 +95,9 @@ Frozen layout
 The ECO's sign-off configuration starts from release 1.1's routed database and keeps its ports,
 pins, pin order, outline, placement and clock tree. Two kinds of exception are named there, each
 with its reason: the cells that the change leaves dead, which are removed, and the new sinks of the
-``clk`` tree (the new clock gate and clock buffers, and the beat register), with the tree, reset and
-scan enable leaves that gain a pin.
+``clk`` tree (the new clock gates and clock buffers, and the new flops). The reset and scan enable
+trees are not held by the frozen check, and the sinks that now share a new buffer there are listed in
+the ECO's log.
 
 Rerouted nets
 ~~~~~~~~~~~~~
