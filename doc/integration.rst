@@ -10,6 +10,28 @@ from that run. The clock, reset and insertion delay figures come from release 1.
 b975a92) and were not measured again on release 1.1, so take the insertion delays from the release 1.1
 models, which carry them.
 
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on release 1.1's routed layout. It adds the read-only register
+``SCAN_BYTES`` at 0x018, which counts the bytes of the active or last encode pass (IGNIMBRITE-PJE
+interface, section Registers). On release 1.1's layout a read of 0x018 answers ERROR. The ECO kept
+the outline, the pins and their order, the supply straps and the clock tree of release 1.1, and the
+frozen check of the release 1.2 sign-off holds them to release 1.1's database. For integration the
+following changed:
+
+* Firmware can read ``SCAN_BYTES``. Nothing else in the register map changed.
+* Scan chain 11 holds 441 flops, 24 more than before, with the new registers in one run. The other
+  chains are unchanged. The chain order of the ECO layout is in ``8_eco.chains`` under
+  ``build/pje_eco``.
+* The hand-off views are built from the ECO layout by ``make eco_finish eco_views`` into
+  ``build/pje_eco/views``, with the same files as below. Use them in place of release 1.1's. The pin
+  positions and the abstract's obstructions are those of release 1.1.
+* The timing, drop and power figures of release 1.2 are in the README's table against release 1.1.
+  The ECO added sinks to the clock tree without changing its buffers. The 20 count flops hang below
+  new clock gates and buffers on a leaf, as the release's gated flops do. Take the insertion delays
+  from the release 1.2 models.
+
 Outline
 -------
 
