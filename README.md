@@ -17,8 +17,10 @@ cells are shared among nearby pins, and the flow's stage and hold margins rest o
 needs (power and area recovery record). From a clean checkout of 5229970, `make signoff
 SIGNOFF_FLAGS=--record THREADS=8` gave SIGNOFF PASS, and `signoff run signoff/pje.toml --release` then
 gave SIGNOFF PASS with the record check at 17 of 17 and the goals on power and area met (run
-`release-1.1`; excerpts in `runs/release-1.1-make.txt` and `runs/release-1.1.txt`). Commits after
-5229970 add only the records of that run and of CI.
+`release-1.1`; excerpts in `runs/release-1.1-make.txt` and `runs/release-1.1.txt`). Commit 5229970
+still carries release 1.0's figures in `runs/signoff.csv`, so the record check of a clean `make
+signoff` of it fails on them. Commit 3d94760 adds only the records of run release-1.1 and carries its
+figures: build release 1.1 from 3d94760 to pass the record check as well.
 
 **The block is not signed off.** The sign-off command passes, but one target of the requirements that
 the command does not measure is missed, and the requirements sign a design off only when the project's
@@ -99,19 +101,21 @@ The test command is
 
 which `.ci/run` calls after installing what the tests import. It runs the model's tests, the
 generated test cases against their generator, an independent decode of every case, the unit
-testbenches, `signoff run signoff/pje.toml --only lock,design,bench,coverage,mutants`, and the flow
-through detailed placement with the equivalence check, the early sign-off and the floorplan check.
-On a clean clone of commit 5229970 with an empty environment it took 4 minutes 37 seconds (run
-`ci-6`).
+testbenches, `signoff run signoff/pje.toml --only lock,design,bench,coverage,mutants`, the patched
+copy of release 1.2 (its model tests and unit testbenches with `make eco_test`, and `signoff run
+signoff/pje_eco.toml --only lock,design,bench`), and the flow through detailed placement with the
+equivalence check, the early sign-off and the floorplan check. @CI@
 
-`make finish views` builds the layout, GDS, netlist, abstract, SPEF, SDC per mode and a timing
-model per corner under `build/pje/`. `make signoff` rebuilds all of that and runs the sign-off
-command, the project's own checks (`make measures`: the four-state reset check, the scan shift
-simulation, the two correlations, the channel use and the floorplan check) and the views check
-(`make check_views`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make bench` runs the
-top-level testbench. A clean `make signoff THREADS=8` took 31 minutes in run `release-1.1`, most of
-it in the sign-off command's DRC, and `signoff run signoff/pje.toml --release` 9 more. `make
-pass_power` gives the power of each pass and pause of the workload.
+`make finish views` builds release 1.1's layout, GDS, netlist, abstract, SPEF, SDC per mode and a
+timing model per corner under `build/pje/`. `make eco_finish eco_views` applies the patches of `eco/`
+to a copy of the sources, synthesizes it and runs the ECO stage on that layout, with the same views
+under `build/pje_eco/`. `make signoff` rebuilds both and runs, one after the other, the sign-off
+command on release 1.1's layout, the project's own checks (`make measures`: the four-state reset
+check, the scan shift simulation, the two correlations, the channel use and the floorplan check), the
+views check (`make check_views`), then the sign-off command on the ECO layout and `make eco_measures`
+(the four-state reset check on the patched RTL, the shift simulation through the ECO's chains and the
+views check). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make bench` runs the top-level
+testbench. @SIGNOFFTIME@ `make pass_power` gives the power of each pass and pause of the workload.
 
 Make `build/` a link to a folder outside the checkout if you want runs to survive a clean.
 
