@@ -31,7 +31,7 @@ PYTHON ?= $(if $(PJE_PYTHON),$(PJE_PYTHON),python3)
 SIGNOFF ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: model_test unit_test bench_signoff flow_ci
+ci: model_test unit_test eco_test bench_signoff flow_ci
 	@echo "ci: passed"
 
 # Model tests, the generated cases against a fresh run of their generator, and the independent decode
@@ -184,6 +184,18 @@ $(BUILD)/eco/design.json: $(BUILD)/eco/source.sha256
 		patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC) > $@
+
+# Model tests, generated cases and unit benches of the patched copy, as model_test and unit_test run them
+ECO_CASES = $(BUILD)/eco/cases
+
+.PHONY: eco_test
+eco_test: eco_source
+	$(PYTHON) $(ECO_SRC)/tests/test_model.py
+	rm -rf $(ECO_CASES)
+	$(PYTHON) $(ECO_SRC)/tests/cases/gen_cases.py --out $(ECO_CASES)
+	diff -r -q $(ECO_SRC)/tests/cases $(ECO_CASES) --exclude='*.py' --exclude='__pycache__'
+	$(PYTHON) $(ECO_SRC)/tests/cases/check_decode.py
+	@for script in $(ECO_SRC)/tb/unit/run_*.sh; do echo "eco unit: $$script"; bash $$script || exit 1; done
 
 # Sign-off: the command's every check, then the project's own checks
 # Each check runs whatever the others gave, and the target fails if any failed. SIGNOFF_FLAGS=--record
