@@ -654,16 +654,34 @@
    );
  
    // Failure count
-@@ -322,6 +328,22 @@
+@@ -322,6 +328,40 @@
    assign first_code = seq_active && seq_encode
                     && ((pass_timer == pass_length - first_code_at) || (pass_timer == pass_length - first_code_at - 3));
  
 +  // Output stream stand-in: random beats, keeps and back-pressure in encode passes when enabled
 +  bit stream_on = 1'b0;
 +  int stream_bytes = 0;
++  int stream_bytes_before = 0;
++  bit stream_active_before = 1'b0;
++  int scan_bytes_samples = 0;
 +
 +  always @(posedge clk) begin
++    // The beat register and the count take one edge each, so a read of SCAN_BYTES taken at this edge must
++    // carry the bytes accepted up to two edges back. The top-level bench can check only a read's bounds.
++    if (core_rst_n && c_rd_done && c_rd_addr == 10'(ADDR_SCAN_BYTES >> 2)) begin
++      scan_bytes_samples++;
++      if (c_rd_data !== 32'(stream_bytes_before))
++        fail($sformatf("SCAN_BYTES taken as %0d at the core, %0d bytes accepted up to two edges back", c_rd_data,
++                       stream_bytes_before));
++    end
++    stream_bytes_before = stream_bytes;
++
++    // Count from the first edge of each encode pass, and clear on the core reset
++    if (!core_rst_n || (seq_active && seq_encode && !stream_active_before)) stream_bytes = 0;
++    stream_active_before = seq_active;
++    if (!core_rst_n) stream_bytes_before = 0;
 +    if (out_tvalid && out_tready) stream_bytes += $countones(out_tkeep);
++
 +    if (stream_on && seq_active && seq_encode) begin
 +      out_tvalid <= $urandom_range(0, 3) != 0;
 +      out_tready <= $urandom_range(0, 3) != 0;
@@ -677,7 +695,7 @@
    // Events, one of them lined up with a STATUS clear
    assign code_err = force_code_err_on_clear & u_regs.write_status;
    assign seq_done = event_seq_done;
-@@ -902,7 +924,7 @@
+@@ -902,7 +942,7 @@
      logic [31:0] data;
      bit          error;
      int          ids [$];
@@ -686,7 +704,7 @@
                                     12'h600, 12'h7FC};
  
      $timeformat(-9, 1, " ns", 12);
-@@ -921,6 +943,7 @@
+@@ -921,6 +961,7 @@
      expect_read(ADDR_CTRL, 32'd0);
      expect_read(ADDR_BUSY_CYCLES, 32'd0);
      expect_read(ADDR_FIRST_CODE, 32'd0);
@@ -694,7 +712,7 @@
      expect_error(1'b0, ADDR_ID, 3'b000);
      expect_error(1'b0, ADDR_ID, 3'b001);
      expect_error(1'b1, ADDR_SCRIPT, 3'b011);
-@@ -934,6 +957,9 @@
+@@ -934,6 +975,9 @@
      expect_error(1'b1, ADDR_ID, 3'b010);
      expect_error(1'b1, ADDR_BUSY_CYCLES, 3'b010);
      expect_error(1'b1, ADDR_FIRST_CODE, 3'b010);
@@ -704,7 +722,7 @@
      expect_error(1'b1, ADDR_HIST, 3'b010);
      expect_error(1'b1, ADDR_HIST + 12'h1FC, 3'b010);
      settle();
-@@ -1109,6 +1135,33 @@
+@@ -1109,6 +1153,42 @@
      wait_for_pass_end();
      expect_read(ADDR_FIRST_CODE, 32'd12);
      expect_read(ADDR_BUSY_CYCLES, 32'd107);
@@ -718,12 +736,21 @@
 +    stream_on = 1'b1;
 +    for (int pass = 0; pass < 2; pass++) begin
 +      int counted;
-+      stream_bytes = 0;
++      int reads;
++      int id;
 +      expect_write(ADDR_CTRL, 32'd1 << CTRL_CONTINUE);
-+      wait_for_pass_end();
++
++      // Read the count back to back while the encode pass runs
++      reads = scan_bytes_samples;
++      while (!seq_active) @(posedge clk);
++      while (seq_active) begin
++        id = post(1'b0, ADDR_SCAN_BYTES, '0);
++        await(id);
++      end
 +      settle();
 +      counted = stream_bytes;
-+      $display("  encode pass %0d: %0d bytes", pass, counted);
++      $display("  encode pass %0d: %0d bytes, %0d reads taken at the core", pass, counted, scan_bytes_samples - reads);
++      if (scan_bytes_samples - reads < 8) fail("fewer than 8 reads of SCAN_BYTES in an encode pass");
 +      if (counted == 0) fail("the stream stand-in sent no byte");
 +      expect_read(ADDR_SCAN_BYTES, 32'(counted));
 +      expect_error(1'b1, ADDR_SCAN_BYTES, 3'b010);
