@@ -300,7 +300,8 @@ the leaf that it shares with one of the leaf's own sinks. The first version of t
 them a tree of its own from a net 290 to 620 um away instead, and the clock gates of E3 drove their
 flops directly at 200 ps of slew (ECO record, What failed on the way).
 
-Cases worked without a fault:
+Cases worked without a fault, each covered by the tests that the SCAN_BYTES verification record lists
+under Review cases:
 
 * Read edge. The address phase ends at an ``hclk`` edge A, and the core samples the read at the 7th
   ``clk`` edge after A at the earliest (8th or 9th in most reads, later behind queued writes or a

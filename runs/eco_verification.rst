@@ -415,3 +415,8 @@ the design review lists for E1 to E4 are still open. The unit bench's core-edge 
 the sign-off's mutant runs, which use the top-level bench alone. A mutant that only moves the count
 by one edge would therefore survive there. The survivors of the two review draws in release 1.1's
 logic were not judged.
+
+The layout-level checks ran afterwards on the ECO layout, in runs eco-2 and release-1.2 (ECO
+record): the shift simulation through the ECO's chain record passed 16 of 16 chains, and the
+sign-off's gate simulation of the patched bench on the ECO netlist passed 24 of 24 items. The gate
+simulation runs in functional mode, so capture in test mode over the new flops is not simulated.
