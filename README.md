@@ -9,6 +9,59 @@ at 103 MHz with ten SRAM macros.
 
 ![Finished layout](doc/layout.png)
 
+## Release 1.2
+
+Release 1.2 is commit @R12@. It adds one read-only register, `SCAN_BYTES` at 0x018, which counts the
+bytes that the active or last encode pass has sent at `m_axis`, so that firmware can write each scan's
+header right behind the scan before it (interface, Registers; specification, Scan byte count). The
+change went in as a functional ECO on release 1.1's routed layout. The RTL, model and bench changes
+stand as patches in `eco/`, which make applies to a copy under `build/`; `rtl/`, `tb/`, `tests/cases/`,
+the constraints and the layout scripts of release 1.1 are unchanged, and make still builds release
+1.1's layout from them. The ECO stage (`make eco_finish eco_views`) starts from that layout, takes
+over the 22 registers whose next state changed and the 24 new ones, adds 381 cells, removes 133 dead
+ones and moves none (ECO plan; ECO record in `runs/eco_1_2.rst`).
+
+From a clean checkout of @R12PARENT@, `make signoff SIGNOFF_FLAGS=--record THREADS=4` rebuilt release
+1.1 and then the ECO, and gave SIGNOFF PASS on both configurations, `pje` (release 1.1's layout) and
+`pje_eco` (release 1.2's). `signoff run --release` then gave SIGNOFF PASS on both (run
+`release-1.2`; excerpts in `runs/release-1.2-make.txt` and `runs/release-1.2.txt`). Commit @R12@ adds
+those figures to `runs/signoff.csv`. The final DEF of release 1.1 that this build made has the same
+SHA-256 (`4050288f…6a34ea7`) as a build of commit 5229970 at the same four threads, so make still
+rebuilds release 1.1.
+
+**The block is not signed off**, for the same reason as release 1.1: the wire-delay correlation, which
+the sign-off command does not measure, is missed (`signoff/pending`, release 1.1 below). The
+correlation measures read the stage databases of a full flow run, so they stand for release 1.1's
+layout and were not repeated on the ECO layout.
+
+![ECO cells in the release's placement](doc/eco_layout.png)
+
+The new cells in green on release 1.1's placement (`make doc/eco_layout.png`, from the ECO layout of
+run `release-1.2`). The count and its clock gates sit above the middle, next to the register file.
+
+### Release 1.2 against release 1.1
+
+| Figure | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|
+| Cells at synthesis (sign-off's count) | 30,964 | 31,142 (+178) | release-1.1, release-1.2 |
+| Registers | 6,460 | 6,484 (+24) | release-1.1, release-1.2 |
+| Cells added, removed, resized, moved in the layout | | 381, 133, 0, 0 (goals: at most 500 added, none moved) | release-1.2 |
+| Nets rerouted | | 889 (goal: at most 3,000, ECO plan) | release-1.2 |
+| Worst setup slack (sign-off, func, slow) | +1.264 ns | +0.802 ns, the count's adder | release-1.1, release-1.2 |
+| Worst hold slack (sign-off, fast) | +0.076 ns | +0.085 ns | release-1.1, release-1.2 |
+| Power, bench workload, typical corner | 10.813 mW | 10.845 mW (goal: at most 11.0) | release-1.1, release-1.2 |
+| Standard-cell area without fill | 729,946 um2 | 733,493 um2 (goal: at most 740,000) | release-1.1, release-1.2 |
+| Static IR drop, worst rail | 0.042% | 0.041% | release-1.1, release-1.2 |
+| Scan chains, shift simulation | 16 of 16 pass | 16 of 16 pass, chain 11 at 441 flops | release-1.1, release-1.2 |
+| Four-state reset check | passes | passes on the patched RTL | release-1.1, release-1.2 |
+| Hand-off views against the block | 0 misses, closest 48.4 ps inside | 0 misses, closest 48.4 ps inside | release-1.1, release-1.2 |
+| Mutants, all and control | 29 of 30, 19 of 20 | @MUT@ | release-1.1, release-1.2 |
+| Coverage, lines and branches | 99.92%, 98.77% | 99.92%, 98.80% | release-1.1, release-1.2 |
+| Script cycles, ten scans (pauses) | 18,357 (34,473) | 18,357 (@PAUSE@) | release-1.1, release-1.2 |
+
+The pause figure grows because the patched bench reads `SCAN_BYTES` in the pauses. The setup slack
+falls because the count's 20-bit adder is a ripple carry in synthesis (ECO record, Result).
+
 ## Release 1.1
 
 Release 1.1 is commit 5229970. It keeps release 1.0's RTL, outline, pins and floorplan, and cuts power
@@ -65,7 +118,8 @@ review or a failing test, named in its commit. Release 1.1 changes no RTL.
 
 ## Targets and results
 
-The layout figures come from run `release-1.1`: a clean clone of commit 5229970, built and signed off
+The table gives release 1.1's layout. The ECO layout of release 1.2 meets every target that it meets,
+with the figures of the table under Release 1.2 (run `release-1.2`). The layout figures come from run `release-1.1`: a clean clone of commit 5229970, built and signed off
 with `make signoff SIGNOFF_FLAGS=--record THREADS=8`, which ran the sign-off command, `make measures`
 and `make check_views`, then checked with `signoff run signoff/pje.toml --release` (figures in
 `runs/signoff.csv`).
@@ -130,6 +184,20 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
 
 ## Known weaknesses
 
+- Release 1.2: the top-level bench checks a `SCAN_BYTES` read only between the bounds that the
+  interface gives, so a count one edge early or late passes it. The AHB slave's unit bench checks each
+  read at the edge where the core takes it and catches both, but the sign-off's mutant runs use the
+  top-level bench alone, and none of their draws held a mutant of the count (SCAN_BYTES verification
+  record).
+- Release 1.2: the count's 20-bit adder is a ripple carry in synthesis and is now the worst setup path
+  (+0.802 ns against +1.264 ns in release 1.1). The ECO stage's own timing read that path 0.67 ns
+  worse than sign-off, where the release's paths agree within 0.03 ns, and the gap was not traced.
+- Release 1.2: the correlation and channel measures need a full flow run's stage databases and were
+  not run on the ECO layout. Scan capture in test mode over the new flops is not simulated; the shift
+  simulation and the functional gate simulation are.
+- Release 1.2: the frozen exceptions name the 133 removed cells one by one, as the ECO's patch lists
+  them. A change to the RTL patch needs that list written again.
+- The top-level bench takes 33 to 35 s of its 40 s limit on this machine.
 - The layout tool's timer gives no slew to a net that case analysis holds constant or that a tie cell
   drives, so its repair cannot see them. Final-1 failed sign-off on the scan enable for that reason.
   The flow builds the scan enable's and the resets' trees by plan, shares each tie cell only among
