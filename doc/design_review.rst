@@ -248,7 +248,7 @@ behaviour and the width held. The findings are all on how the new flops join the
      - The stage connects each new test pin to the nearest leaf of the scan enable trees that has
        room, and adds a leaf buffer where none has.
      - sign-off electrical and slack in both modes, the shift simulation
-     - closed: electrical and slack pass in both modes, shift simulation 16 of 16 (eco-2)
+     - closed: electrical and slack pass in both modes, shift simulation 16 of 16 (eco-2, repeated in release-1.2)
    * - E2
      - With ``scan_mode`` at 0 the core reset, its tree and the reset synchronizer's last stage
        ``u_core_reset.stage[1]`` have the same function. If the cone copy picks the stage, shift data
@@ -257,7 +257,7 @@ behaviour and the width held. The findings are all on how the new flops join the
      - Reset, clock and test pins are never matched by function. The stage connects each new
        ``RESET_B`` to the nearest leaf of the core reset tree with room, or a new leaf buffer.
      - equivalence, the four-state reset check, the shift simulation
-     - closed: equivalence, four-state reset check and shift simulation pass (eco-2)
+     - closed: equivalence, four-state reset check and shift simulation pass (eco-2, repeated in release-1.2)
    * - E3
      - 856 of 978 clock nets with flops lie behind a clock gate, and the three nearest to
        ``pje_regs`` are gated. A beat register on a closed branch keeps a stale 8, which holds the
@@ -269,7 +269,7 @@ behaviour and the width held. The findings are all on how the new flops join the
        buffers of at most 8 sinks each.
      - equivalence, sign-off electrical and clocks, the patched bench on the ECO netlist (gate
        simulation)
-     - closed: equivalence, electrical, clocks (largest clock slew 65.9 ps) and gate simulation pass (eco-2)
+     - closed: equivalence, electrical, clocks (largest clock slew 65.9 ps) and gate simulation pass (eco-2, repeated in release-1.2)
    * - E4
      - The stage writes no chain record, so the shift simulation finds 24 flops on no chain. Links from
        ungated to gated branches carry shift hold risk, and the plan does not name the modes of hold
@@ -278,21 +278,21 @@ behaviour and the width held. The findings are all on how the new flops join the
      - The stage writes the ECO's chain record with the new run in its chain (417 to 441 flops) and
        repairs hold in both modes.
      - shift simulation 16 of 16 on the ECO layout, sign-off hold in shift mode
-     - closed: shift simulation 16 of 16 from the ECO's chain record, hold in shift mode +0.085 ns (eco-2)
+     - closed: shift simulation 16 of 16 from the ECO's chain record, hold in shift mode +0.085 ns (eco-2, repeated in release-1.2)
    * - E5
      - Setup repair may widen locked start cells, which cannot be legalized without moving a
        neighbour, against the frozen placement and the goal of no moved cell.
      - medium
      - Start cells are dont_touch during repair, which buffers from new cells instead.
      - the stage's legality check, ``cells_moved`` and ``cells_resized`` of the frozen check
-     - closed: 0 cells resized, 0 moved (eco-2)
+     - closed: 0 cells resized, 0 moved (eco-2, repeated in release-1.2)
    * - E6
      - The bound of 1,500 rerouted nets covers only nets whose pins change, while the frozen check
        also counts the neighbours that the router moves, up to as many again.
      - low
      - The goal is the plan's bound with the neighbours, 3,000 nets.
      - ``nets_rerouted`` of the frozen check
-     - closed: 889 nets rerouted (eco-2)
+     - closed: 889 nets rerouted (eco-2, repeated in release-1.2)
 
 E1 and E2 were fixed as the ECO plan's step 6 describes. The new pins go on the nearest leaves of the
 release's trees, and since those leaves are full, each cluster of up to seven pins gets a new buffer on

@@ -114,6 +114,9 @@ eco-2 passed every check but the record, which had no row for the ECO configurat
      - clean
      - clean
 
+Run release-1.2 built the ECO again from a clean checkout and repeated every figure of eco-2 in the
+table, with SIGNOFF PASS with and without the release bars (runs table, release-1.2).
+
 All five goals of the ECO configuration are met: 381 cells added against 500, none moved, 10.845 mW
 against 11.0, 733,493 um2 against 740,000, and 889 rerouted nets against the plan's 3,000.
 

@@ -597,3 +597,48 @@ ci-7
 
 ``.ci/run`` on a clean clone of commit 3d94760 in ``/work``, with an empty environment apart from ``PATH``
 and ``PDK_ROOT``, passed in 4 minutes 28 seconds, the lock check at 3 of 3.
+
+
+eco-1, eco-2
+~~~~~~~~~~~~
+
+The functional ECO of release 1.2 on release 1.1's routed layout, eco-1 as an earlier session left the
+stage (commit 14fa498) and eco-2 at commit 3d7ef88 with the frozen exceptions of commit 3a986bc. eco-1
+failed the frozen, clocks and electrical checks, and eco-2 passed every check of a whole sign-off run
+but the record. The ECO record gives both.
+
+
+ci-8
+~~~~
+
+``.ci/run`` on a clean clone of commit 6adeb14 in ``/work``, with an empty environment apart from ``PATH``
+and ``PDK_ROOT``, passed in 9 minutes 30 seconds, with the patched copy's lock, design and bench checks
+added (before ``make eco_test`` joined CI).
+
+
+release-1.2
+~~~~~~~~~~~
+
+Release 1.2 was made from a clean clone of commit afb51e8 in ``/work``. ``make signoff
+SIGNOFF_FLAGS=--record THREADS=4`` rebuilt release 1.1's layout, signed it off, ran ``make measures`` and
+``make check_views``, then built the ECO layout and its views, signed it off and ran ``make
+eco_measures``, in 4,492 s. Both sign-off runs ended with SIGNOFF PASS::
+
+   SIGNOFF PASS pje: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pje_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release 1.1 rows of ``runs/signoff.csv`` came out unchanged, and its final DEF has the SHA-256
+``4050288f51bcac1705de7f8ca65a1de8d0a344e2f44bb0382009a5e146a34ea7``, the same as a build of commit
+5229970 with ``make finish THREADS=4`` in ``/work/r11``. The ECO layout repeated eco-2's figures: 381
+cells added, 133 removed, none resized or moved, 889 nets rerouted, setup +0.802 ns, hold +0.085 ns,
+10.845 mW and 733,493 um2. ``make measures`` failed only on the wire-delay measure (13.8%, the listed
+pending row), so ``make signoff`` ended with status 1. ``make eco_measures`` passed: X CHECK PASS on the
+patched RTL, 16 of 16 chains, and the views check with 0 misses (0.0484 ns inside).
+
+``signoff run signoff/pje.toml --release`` (820 s) and then ``signoff run signoff/pje_eco.toml --release``
+(732 s) ran in the same folder. Both ended with SIGNOFF PASS under the release bars, the record check at 17
+of 17 on each, and the ECO's seven goals met::
+
+   SIGNOFF PASS pje: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pje_eco: 31 passed; not applicable: rebuilt, levels, faults
+ The excerpts are ``runs/release-1.2-make.txt`` and ``runs/release-1.2.txt``.

@@ -11,7 +11,8 @@ at 103 MHz with ten SRAM macros.
 
 ## Release 1.2
 
-Release 1.2 is commit @R12@. It adds one read-only register, `SCAN_BYTES` at 0x018, which counts the
+Release 1.2 is the commit that records run `release-1.2` ("Record release 1.2", right after the
+document commits that follow afb51e8). It adds one read-only register, `SCAN_BYTES` at 0x018, which counts the
 bytes that the active or last encode pass has sent at `m_axis`, so that firmware can write each scan's
 header right behind the scan before it (interface, Registers; specification, Scan byte count). The
 change went in as a functional ECO on release 1.1's routed layout. The RTL, model and bench changes
@@ -21,11 +22,12 @@ the constraints and the layout scripts of release 1.1 are unchanged, and make st
 over the 22 registers whose next state changed and the 24 new ones, adds 381 cells, removes 133 dead
 ones and moves none (ECO plan; ECO record in `runs/eco_1_2.rst`).
 
-From a clean checkout of @R12PARENT@, `make signoff SIGNOFF_FLAGS=--record THREADS=4` rebuilt release
+From a clean checkout of afb51e8, `make signoff SIGNOFF_FLAGS=--record THREADS=4` rebuilt release
 1.1 and then the ECO, and gave SIGNOFF PASS on both configurations, `pje` (release 1.1's layout) and
 `pje_eco` (release 1.2's). `signoff run --release` then gave SIGNOFF PASS on both (run
-`release-1.2`; excerpts in `runs/release-1.2-make.txt` and `runs/release-1.2.txt`). Commit @R12@ adds
-those figures to `runs/signoff.csv`. The final DEF of release 1.1 that this build made has the same
+`release-1.2`; excerpts in `runs/release-1.2-make.txt` and `runs/release-1.2.txt`). The release commit adds
+those figures to `runs/signoff.csv`, so a clean `make signoff` of it passes the record check without
+`--record`; the commits between afb51e8 and it change only documents and records. The final DEF of release 1.1 that this build made has the same
 SHA-256 (`4050288f…6a34ea7`) as a build of commit 5229970 at the same four threads, so make still
 rebuilds release 1.1.
 
@@ -51,13 +53,13 @@ run `release-1.2`). The count and its clock gates sit above the middle, next to 
 | Worst hold slack (sign-off, fast) | +0.076 ns | +0.085 ns | release-1.1, release-1.2 |
 | Power, bench workload, typical corner | 10.813 mW | 10.845 mW (goal: at most 11.0) | release-1.1, release-1.2 |
 | Standard-cell area without fill | 729,946 um2 | 733,493 um2 (goal: at most 740,000) | release-1.1, release-1.2 |
-| Static IR drop, worst rail | 0.042% | 0.041% | release-1.1, release-1.2 |
+| Static IR drop, VDD and VSS | 0.042%, 0.041% | 0.041%, 0.039% | release-1.1, release-1.2 |
 | Scan chains, shift simulation | 16 of 16 pass | 16 of 16 pass, chain 11 at 441 flops | release-1.1, release-1.2 |
 | Four-state reset check | passes | passes on the patched RTL | release-1.1, release-1.2 |
 | Hand-off views against the block | 0 misses, closest 48.4 ps inside | 0 misses, closest 48.4 ps inside | release-1.1, release-1.2 |
-| Mutants, all and control | 29 of 30, 19 of 20 | @MUT@ | release-1.1, release-1.2 |
+| Mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release-1.1, release-1.2 |
 | Coverage, lines and branches | 99.92%, 98.77% | 99.92%, 98.80% | release-1.1, release-1.2 |
-| Script cycles, ten scans (pauses) | 18,357 (34,473) | 18,357 (@PAUSE@) | release-1.1, release-1.2 |
+| Script cycles, ten scans (pauses) | 18,357 (34,473) | 18,357 (34,708) | release-1.1, release-1.2 |
 
 The pause figure grows because the patched bench reads `SCAN_BYTES` in the pauses. The setup slack
 falls because the count's 20-bit adder is a ripple carry in synthesis (ECO record, Result).
@@ -158,7 +160,8 @@ generated test cases against their generator, an independent decode of every cas
 testbenches, `signoff run signoff/pje.toml --only lock,design,bench,coverage,mutants`, the patched
 copy of release 1.2 (its model tests and unit testbenches with `make eco_test`, and `signoff run
 signoff/pje_eco.toml --only lock,design,bench`), and the flow through detailed placement with the
-equivalence check, the early sign-off and the floorplan check. @CI@
+equivalence check, the early sign-off and the floorplan check. On a clean clone with an empty environment it took 9 minutes 30 seconds before `make eco_test`
+joined it (run `ci-8`).
 
 `make finish views` builds release 1.1's layout, GDS, netlist, abstract, SPEF, SDC per mode and a
 timing model per corner under `build/pje/`. `make eco_finish eco_views` applies the patches of `eco/`
@@ -169,7 +172,9 @@ check, the scan shift simulation, the two correlations, the channel use and the 
 views check (`make check_views`), then the sign-off command on the ECO layout and `make eco_measures`
 (the four-state reset check on the patched RTL, the shift simulation through the ECO's chains and the
 views check). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make bench` runs the top-level
-testbench. @SIGNOFFTIME@ `make pass_power` gives the power of each pass and pause of the workload.
+testbench. A clean `make signoff THREADS=4` took 75 minutes in run `release-1.2`, two
+whole sign-off runs among it, and `signoff run --release` 14 and 12 more minutes on the two
+configurations. `make pass_power` gives the power of each pass and pause of the workload.
 
 Make `build/` a link to a folder outside the checkout if you want runs to survive a clean.
 
