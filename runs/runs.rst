@@ -631,7 +631,7 @@ The release 1.1 rows of ``runs/signoff.csv`` came out unchanged, and its final D
 ``4050288f51bcac1705de7f8ca65a1de8d0a344e2f44bb0382009a5e146a34ea7``, the same as a build of commit
 5229970 with ``make finish THREADS=4`` in ``/work/r11``. The ECO layout repeated eco-2's figures: 381
 cells added, 133 removed, none resized or moved, 889 nets rerouted, setup +0.802 ns, hold +0.085 ns,
-10.845 mW and 733,493 um2. ``make measures`` failed only on the wire-delay measure (13.8%, the listed
+10.845 mW and 733,493 um2, and its final DEF has the same SHA-256 as eco-2's (``ca58d304…0fddf2e``). ``make measures`` failed only on the wire-delay measure (13.8%, the listed
 pending row), so ``make signoff`` ended with status 1. ``make eco_measures`` passed: X CHECK PASS on the
 patched RTL, 16 of 16 chains, and the views check with 0 misses (0.0484 ns inside).
 
@@ -642,3 +642,11 @@ of 17 on each, and the ECO's seven goals met::
    SIGNOFF PASS pje: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS pje_eco: 31 passed; not applicable: rebuilt, levels, faults
  The excerpts are ``runs/release-1.2-make.txt`` and ``runs/release-1.2.txt``.
+
+
+ci-9
+~~~~
+
+``.ci/run`` on a clean clone of commit a1125ee, the release commit of release 1.2, in ``/work``, with an empty
+environment apart from ``PATH`` and ``PDK_ROOT``, passed in 8 minutes 3 seconds, ``make eco_test`` and the
+patched copy's lock, design and bench checks among it.

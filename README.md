@@ -11,8 +11,7 @@ at 103 MHz with ten SRAM macros.
 
 ## Release 1.2
 
-Release 1.2 is the commit that records run `release-1.2` ("Record release 1.2", right after the
-document commits that follow afb51e8). It adds one read-only register, `SCAN_BYTES` at 0x018, which counts the
+Release 1.2 is commit a1125ee, which records run `release-1.2`. It adds one read-only register, `SCAN_BYTES` at 0x018, which counts the
 bytes that the active or last encode pass has sent at `m_axis`, so that firmware can write each scan's
 header right behind the scan before it (interface, Registers; specification, Scan byte count). The
 change went in as a functional ECO on release 1.1's routed layout. The RTL, model and bench changes
@@ -38,8 +37,11 @@ layout and were not repeated on the ECO layout.
 
 ![ECO cells in the release's placement](doc/eco_layout.png)
 
-The new cells in green on release 1.1's placement (`make doc/eco_layout.png`, from the ECO layout of
-run `release-1.2`). The count and its clock gates sit above the middle, next to the register file.
+The new cells in green on release 1.1's placement, 200 um around the count's flops (`make
+doc/eco_layout.png`, drawn from the ECO layout of run eco-2, whose final DEF has the same SHA-256 as
+run `release-1.2`'s). The count and its clock gates sit together in the middle. The cells around them
+are the copied cones of the read data, the AHB decode and the beat register, and the new reset and scan
+enable buffers. The 98 cells of the repair rounds are not highlighted.
 
 ### Release 1.2 against release 1.1
 
@@ -160,8 +162,8 @@ generated test cases against their generator, an independent decode of every cas
 testbenches, `signoff run signoff/pje.toml --only lock,design,bench,coverage,mutants`, the patched
 copy of release 1.2 (its model tests and unit testbenches with `make eco_test`, and `signoff run
 signoff/pje_eco.toml --only lock,design,bench`), and the flow through detailed placement with the
-equivalence check, the early sign-off and the floorplan check. On a clean clone with an empty environment it took 9 minutes 30 seconds before `make eco_test`
-joined it (run `ci-8`).
+equivalence check, the early sign-off and the floorplan check. On a clean clone of the release commit a1125ee with an empty environment it took 8 minutes 3
+seconds (run `ci-9`).
 
 `make finish views` builds release 1.1's layout, GDS, netlist, abstract, SPEF, SDC per mode and a
 timing model per corner under `build/pje/`. `make eco_finish eco_views` applies the patches of `eco/`
