@@ -28,6 +28,8 @@ HIST_MAX = 0xFFFF
 DC_TABLE_ENTRIES = 12
 AC_TABLE_ENTRIES = 256
 NO_POSITION = 0xFFFF
+BEAT_BYTES = 8
+SCAN_BYTE_BITS = 20
 
 COMPONENT_NAMES = ("Y", "Cb", "Cr")
 
@@ -742,6 +744,53 @@ def run_script(blocks, script):
             raise AssertionError("passes disagree on the symbol count")
         results.append(ScanResult(scan, count, encode, dc_tables, ac_tables, counting_pass_cycles(blocks, scan)))
     return results
+
+
+# Bitstream output and SCAN_BYTES
+
+def output_beats(data):
+    """Beats of one encode pass as (bytes, keep, last), valid bytes low, and one empty beat for no byte."""
+    if not data:
+        return [(b"", 0, True)]
+    beats = []
+    for offset in range(0, len(data), BEAT_BYTES):
+        chunk = bytes(data[offset:offset + BEAT_BYTES])
+        beats.append((chunk, (1 << len(chunk)) - 1, offset + BEAT_BYTES >= len(data)))
+    return beats
+
+
+class ScanBytes:
+    """SCAN_BYTES: the bytes that the active or last encode pass has sent, stuffing and padding included."""
+
+    def __init__(self):
+        self.count = 0
+
+    def core_reset(self):
+        self.count = 0
+
+    def pass_start(self, encode):
+        # Only an encode pass clears the count; a counting pass leaves it
+        if encode:
+            self.count = 0
+
+    def beat(self, keep):
+        self.count = (self.count + bin(keep & 0xFF).count("1")) & ((1 << SCAN_BYTE_BITS) - 1)
+
+    def read(self):
+        return self.count
+
+
+def scan_bytes_after(results, register=None):
+    """SCAN_BYTES after each encode pass of a script, counted beat by beat."""
+    register = register or ScanBytes()
+    values = []
+    for result in results:
+        register.pass_start(encode=False)
+        register.pass_start(encode=True)
+        for _, keep, _ in output_beats(result.encode.data):
+            register.beat(keep)
+        values.append(register.read())
+    return values
 
 
 # Decoder view

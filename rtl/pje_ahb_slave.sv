@@ -36,6 +36,7 @@ module pje_ahb_slave
   localparam logic [9:0] WORD_ID = 10'(ADDR_ID >> 2);
   localparam logic [9:0] WORD_BUSY_CYCLES = 10'(ADDR_BUSY_CYCLES >> 2);
   localparam logic [9:0] WORD_FIRST_CODE = 10'(ADDR_FIRST_CODE >> 2);
+  localparam logic [9:0] WORD_SCAN_BYTES = 10'(ADDR_SCAN_BYTES >> 2);
   localparam logic [9:0] WORD_SCRIPT = 10'(ADDR_SCRIPT >> 2);
   localparam logic [9:0] WORD_DC_TABLE0 = 10'(ADDR_DC_TABLE >> 2);
   localparam logic [9:0] WORD_DC_TABLE1 = 10'(ADDR_DC_TABLE1 >> 2);
@@ -53,14 +54,14 @@ module pje_ahb_slave
   logic       phase_error;
 
   assign word = ahb_haddr[11:2];
-  assign word_in_block = (word <= WORD_FIRST_CODE);
+  assign word_in_block = (word <= WORD_SCAN_BYTES);
   assign word_in_script = (word >= WORD_SCRIPT) && (word < WORD_SCRIPT + 10'(MAX_SCANS));
   assign word_in_dc_table = ((word >= WORD_DC_TABLE0) && (word < WORD_DC_TABLE0 + 10'(DC_SYMBOLS)))
                          || ((word >= WORD_DC_TABLE1) && (word < WORD_DC_TABLE1 + 10'(DC_SYMBOLS)));
   assign word_in_hist = (word >= WORD_HIST) && (word < WORD_HIST + 10'(HIST_WORDS));
   assign word_in_ac_table = word[9];
   assign word_mapped = word_in_block | word_in_script | word_in_dc_table | word_in_hist | word_in_ac_table;
-  assign word_read_only = (word == WORD_ID) || (word == WORD_BUSY_CYCLES) || (word == WORD_FIRST_CODE) || word_in_hist;
+  assign word_read_only = (word == WORD_ID) || (word == WORD_BUSY_CYCLES) || (word == WORD_FIRST_CODE) || (word == WORD_SCAN_BYTES) || word_in_hist;
 
   assign phase_error = (ahb_hsize != 3'b010)
                     || (ahb_haddr[1:0] != 2'b00)

@@ -71,6 +71,8 @@ package pje_pkg;
 
   // pje_regs and pje_ahb_slave
   parameter logic [11:0] ADDR_FIRST_CODE = 12'h014;
+  parameter logic [11:0] ADDR_SCAN_BYTES = 12'h018;
+  parameter int SCAN_BYTE_BITS = 20;
   parameter logic [11:0] ADDR_DC_TABLE1 = 12'h140;
   parameter logic [11:0] ADDR_AC_TABLE1 = 12'hC00;
   parameter int STATUS_SCAN = 8;

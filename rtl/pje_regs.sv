@@ -51,7 +51,10 @@ module pje_regs
   output logic [6:0]                  hist_word,
   input  logic [31:0]                 hist_rdata,
   input  logic                        hist_rvalid,
-  input  logic                        first_code
+  input  logic                        first_code,
+  input  logic [7:0]                  out_tkeep,
+  input  logic                        out_tvalid,
+  input  logic                        out_tready
 );
 
   // Word address classes
@@ -66,7 +69,8 @@ module pje_regs
     WORD_DC_TABLE,
     WORD_AC_TABLE,
     WORD_HIST,
-    WORD_NONE
+    WORD_NONE,
+    WORD_SCAN_BYTES
   } word_kind_t;
 
   // The AHB slave has already refused every word outside the map, so bits 7, 5 and 3 need no decode
@@ -89,6 +93,7 @@ module pje_regs
         3'd3: kind = WORD_SCRIPT_LEN;
         3'd4: kind = WORD_BUSY_CYCLES;
         3'd5: kind = WORD_FIRST_CODE;
+        3'd6: kind = WORD_SCAN_BYTES;
         default: kind = WORD_NONE;
       endcase
     end
@@ -331,6 +336,42 @@ module pje_regs
     end
   end
 
+  // Bytes of the encode pass on the output, counted one edge after each accepted beat
+  function automatic logic [3:0] set_bits(input logic [7:0] keep);
+    logic [3:0] count;
+    count = '0;
+    for (int i = 0; i < 8; i++) begin
+      count = count + 4'(keep[i]);
+    end
+    return count;
+  endfunction
+
+  logic [3:0]                beat_bytes;
+  logic [SCAN_BYTE_BITS-1:0] scan_bytes;
+  logic                      scan_bytes_clear;
+
+  assign scan_bytes_clear = pass_begins & seq_encode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_bytes <= '0;
+    end else if (out_tvalid && out_tready) begin
+      beat_bytes <= set_bits(out_tkeep);
+    end else begin
+      beat_bytes <= '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_bytes <= '0;
+    end else if (scan_bytes_clear) begin
+      scan_bytes <= '0;
+    end else if (beat_bytes != '0) begin
+      scan_bytes <= scan_bytes + SCAN_BYTE_BITS'(beat_bytes);
+    end
+  end
+
   // Read data
   logic [31:0] status_word;
   logic [31:0] local_data;
@@ -353,6 +394,7 @@ module pje_regs
       WORD_SCRIPT_LEN: local_data = {28'd0, script_len};
       WORD_BUSY_CYCLES: local_data = busy_cycles;
       WORD_FIRST_CODE: local_data = {16'd0, first_code_edge};
+      WORD_SCAN_BYTES: local_data = {{(32 - SCAN_BYTE_BITS){1'b0}}, scan_bytes};
       WORD_SCRIPT: local_data = {8'd0, script_rdata};
       default: local_data = '0;
     endcase

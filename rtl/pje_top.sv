@@ -224,7 +224,10 @@ module pje_top
     .hist_word        (hist_word),
     .hist_rdata       (hist_rdata),
     .hist_rvalid      (hist_rvalid),
-    .first_code       (first_code)
+    .first_code       (first_code),
+    .out_tkeep        (m_axis_tkeep),
+    .out_tvalid       (m_axis_tvalid),
+    .out_tready       (m_axis_tready)
   );
 
   // Sequencer and pass configuration

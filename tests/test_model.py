@@ -210,6 +210,73 @@ def test_counting_pass_window_cycles():
     assert model.counting_pass_cycles(image, AC_REFINE) == 610
 
 
+def play(register, data):
+    for _, keep, _ in model.output_beats(data):
+        register.beat(keep)
+    return register.read()
+
+
+def test_output_beats():
+    beats = model.output_beats(bytes(range(19)))
+    assert [(keep, last) for _, keep, last in beats] == [(0xFF, False), (0xFF, False), (0x07, True)]
+    assert b"".join(chunk for chunk, _, _ in beats) == bytes(range(19))
+    assert model.output_beats(b"") == [(b"", 0, True)]
+
+
+def test_scan_bytes_register():
+    register = model.ScanBytes()
+
+    # Stuffed zero bytes and the padding byte count: FF 00 FF 00 from one 0xFF code and a 1 bit
+    writer = model.BitWriter()
+    writer.put(0xFF, 8)
+    writer.put(0x1, 1)
+    writer.flush()
+    register.pass_start(encode=True)
+    assert play(register, bytes(writer.data)) == 4
+
+    # A counting pass leaves the count, an encode pass clears it, and so does the core reset
+    register.pass_start(encode=False)
+    assert register.read() == 4
+    register.pass_start(encode=True)
+    assert register.read() == 0
+    assert play(register, bytes(21)) == 21
+    register.core_reset()
+    assert register.read() == 0
+
+    # A scan with no byte: Cb DC first over zero DC values, with no code for size 0
+    image = [[0] * 64 for _ in range(model.BLOCKS)]
+    dc_tables = [[(0, 0)] * model.DC_TABLE_ENTRIES] * 2
+    result = model.run_pass(image, model.Scan(2, 0, 0, 0, 0), dc_tables, AC_TABLES)
+    assert result.data == b"" and result.code_errors == 80
+    register.pass_start(encode=True)
+    play(register, bytes(9))
+    register.pass_start(encode=True)
+    assert play(register, result.data) == 0
+
+
+def test_scan_bytes_of_a_script():
+    image = [[0] * 64 for _ in range(model.BLOCKS)]
+    for index in range(0, model.BLOCKS, 7):
+        image[index] = block({1: 5, 3: -2, 20: 255}, dc=index % 50 - 25)
+    script = [model.Scan(7, 0, 0, 0, 1), model.Scan(1, 1, 63, 0, 1), model.Scan(1, 1, 63, 1, 0),
+              model.Scan(7, 0, 0, 1, 0)]
+    results = model.run_script(image, script)
+    values = model.scan_bytes_after(results)
+    assert values == [len(result.encode.data) for result in results], values
+    assert all(value > 0 for value in values)
+
+
+def test_scan_bytes_width():
+    # Every AC coefficient of Y at 1023 with a 16-bit code of all ones: 26 bits each, every byte 0xFF
+    image = [[0] + [1023] * 63 for _ in range(model.BLOCKS)]
+    ac_tables = [[(0xFFFF, 16)] * 256] * 2
+    result = model.run_pass(image, model.Scan(1, 1, 63, 0, 0), DC_TABLES, ac_tables)
+    assert len(result.data) == 2 * 300 * 63 * 26 // 8 == 122850
+    register = model.ScanBytes()
+    register.pass_start(encode=True)
+    assert play(register, result.data) == 122850 < 1 << 17
+
+
 def main():
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
     passed = failed = 0
