@@ -11,6 +11,7 @@ set ::flow(design) $::env(DESIGN)
 set ::flow(failures) {}
 source $root/flow/lib/report.tcl
 source $root/flow/lib/scan.tcl
+source $root/flow/lib/spare_rules.tcl
 source $root/flow/$::flow(design)/setup.tcl
 
 # Print a figure and record a miss
@@ -331,9 +332,14 @@ foreach bterm [$block getBTerms] {
 }
 set flops 0
 set missing 0
+set spare_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {$master ni $twins && ![string match $::flow(flop_pattern) $master]} continue
+    if {[spare_group $inst] ne "" && ![dict exists $on_chain $inst]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     if {![dict exists $on_chain $inst]} {
         incr missing
@@ -343,6 +349,7 @@ foreach inst $cells {
     }
 }
 check [expr {$chains > 0 && $missing == 0}] "$chains chains hold [dict size $on_chain] of $flops flops, $missing left out"
+puts "check_floorplan: $spare_flops spare flops are off the chains, as unused spares; a change that uses one links it into the nearest chain of its clock"
 
 # Check that scan enable reaches every test-enable pin, true, through buffers and inverters alone
 set reached {}
@@ -353,7 +360,12 @@ foreach load [driven_pins [[$block findBTerm $::flow(scan_enable)] getNet]] {
     }
 }
 set unreached 0
+set spare_enables 0
 foreach inst $cells {
+    if {[$inst findITerm SCE] ne "NULL" && ![dict exists $reached $inst] && [spare_group $inst] ne ""} {
+        incr spare_enables
+        continue
+    }
     if {[$inst findITerm SCE] ne "NULL" && ![dict exists $reached $inst]} {
         incr unreached
         if {$unreached <= 10} {
@@ -362,6 +374,13 @@ foreach inst $cells {
     }
 }
 check [expr {$unreached == 0}] "scan enable reaches [dict size $reached] test-enable pins, $unreached missed"
+puts "check_floorplan: $spare_enables test enables of unused spares are tied low, off scan enable"
+
+# Hold the spares to the plan
+foreach result [spare_results] {
+    lassign $result ok message
+    check $ok $message
+}
 
 # Check routing layers: signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1, nothing on TopMetal2
 set tech [$db getTech]

@@ -29,8 +29,20 @@ done
 mkdir -p "$work"
 echo "scan_shift: netlist $netlist, chains from $record"
 
+# List the unused spare flops, which stay off the chains until a change uses them
+# The chain check holds every scan flop of the netlist to the record, so it reads a copy without them. The
+# simulation still runs the whole netlist, with their tie-offs.
+listing=$work/chain_listing.v
+spares=$work/unused_spares.txt
+awk -v record="$record" -v spares="$spares" '
+    BEGIN { while ((getline line < record) > 0) { gsub(/^[ \t]+|[ \t]+$/, "", line); chained[line] = 1 } }
+    /^[ \t]*sg13g2_sdf[A-Za-z0-9_]+[ \t]+spare_g[0-9]+_/ { if (!($2 in chained)) { print $2 > spares; next } }
+    { print }' "$netlist" > "$listing" || fail "could not list the spare flops of $netlist"
+touch "$spares"
+echo "scan_shift: $(wc -l < "$spares") unused spare flops are off the chains by plan, listed in $spares"
+
 # Check the record against the netlist and write the probes
-tclsh tb/scan/scan_chains.tcl "$record" "$netlist" "$work/scan_chains.svh" || fail "the chain record does not fit the netlist"
+tclsh tb/scan/scan_chains.tcl "$record" "$listing" "$work/scan_chains.svh" || fail "the chain record does not fit the netlist"
 
 # List the models, the netlist and the testbench
 # The kit's clock gate model compiles in the simulator, so the project's own copy for Verilator is not needed.

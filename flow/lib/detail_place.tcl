@@ -2,13 +2,21 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-read_stage 3_place
+read_stage 3_spares
 read_constraints detail_place
 
 # Legalize and improve
 detailed_placement
 optimize_mirroring
 check_legal
+check_spares
+
+# Lock the spares where they stand, so that later legalization keeps the groups and their ties together
+foreach inst [[flow_block] getInsts] {
+    if {[spare_group $inst] ne ""} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 
 # Report and check
 estimate_parasitics -placement

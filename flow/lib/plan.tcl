@@ -16,7 +16,7 @@ proc plan_gate_arrivals {} {
         set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == $::flow(clock_gate_pin)"]
         set output [get_pins -of_objects $gate -filter "direction == output"]
         set sinks [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
-        if {![llength $clock_pin] || $sinks == 0} continue
+        if {![llength $clock_pin] || $sinks == 0 || [regexp {^spare_g\d+_} [get_name $gate]]} continue
         set levels 1
         for {set reach $fanout} {$reach < $sinks} {set reach [expr {$reach * $fanout}]} {
             incr levels

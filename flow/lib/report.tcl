@@ -40,10 +40,31 @@ proc report_utilization {} {
 }
 
 # Fail on endpoints that no constraint reaches
+# Unused spare flops are clocked through their group's gate, whose enables are tied low, so they stand
+# unclocked until a change uses them. They are named here and pass.
 proc check_constrained {} {
     puts "flow: checking for unconstrained endpoints and unclocked registers"
-    if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops]} {
-        flow_fail "unconstrained endpoints, unclocked registers or loops (listed above)"
+    if {![check_setup -verbose -unconstrained_endpoints -loops]} {
+        flow_fail "unconstrained endpoints or loops (listed above)"
+    }
+    with_output_to_variable report { check_setup -verbose -no_clock }
+    set spares 0
+    set others {}
+    foreach line [split $report \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match Warning:* $line]} continue
+        if {[regexp {^spare_g\d+_\S+/CLK$} $line]} {
+            incr spares
+        } else {
+            lappend others $line
+        }
+    }
+    if {$spares} {
+        puts "flow: $spares unused spare flops unclocked, behind their groups' gates"
+    }
+    if {[llength $others]} {
+        puts [join $others \n]
+        flow_fail "[llength $others] unclocked register pins (listed above)"
     }
 }
 

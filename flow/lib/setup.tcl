@@ -17,6 +17,7 @@ set ::flow(failures) {}
 source $flow_lib/report.tcl
 source $flow_lib/scan.tcl
 source $flow_lib/plan.tcl
+source $flow_lib/spare_rules.tcl
 source $::flow(block_dir)/setup.tcl
 
 # Apply a trial's settings over the block's
@@ -30,6 +31,15 @@ if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
 }
 
 # Read the technology, cells and macros
+# Hold the spares to the plan, failing the stage on a miss
+proc check_spares {} {
+    foreach result [spare_results] {
+        lassign $result ok message
+        puts "spares: [expr {$ok ? "ok  " : "MISS"}] $message"
+        if {!$ok} { flow_fail "spares: $message" }
+    }
+}
+
 proc read_technology {} {
     set tech $::flow(tech)
     read_lef $tech/tech.lef

@@ -60,6 +60,41 @@ set ::flow(goals.place) {clk -0.485 hclk -0.625}
 set ::flow(goals.detail_place) {clk -0.485 hclk -0.625}
 set ::flow(max_fanout) 8
 
+# Spare cells
+# Every control register must have all the cells of one group within the spare distance, which the floorplan
+# guide derives from the delay that a spare's wire adds at the slow corner. A legalized group spreads up to
+# the spare spread around its centre, so the stage puts group centres within the reach of the registers, which
+# leaves 5 um for legalization. Every input is tied low, and the flop is clocked through the group's clock
+# gate, whose enable and test enable are tied low until a change uses them.
+set ::flow(spare_kinds) {
+    sdfrbpq sg13g2_sdfrbpq_1     1
+    slgcp   sg13g2_slgcp_1       1
+    nand2   sg13g2_nand2_1       2
+    nor2    sg13g2_nor2_1        2
+    a21oi   sg13g2_a21oi_1       1
+    o21ai   sg13g2_o21ai_1       1
+    mux2    sg13g2_mux2_1        1
+    xor2    sg13g2_xor2_1        1
+    inv     sg13g2_inv_1         2
+    buf     sg13g2_buf_2         1
+    dly     sg13g2_dlygate4sd3_1 2
+    diode   sg13g2_antennanp     2
+}
+set ::flow(spare_clock_gate) slgcp
+set ::flow(spare_diode) sg13g2_antennanp
+set ::flow(spare_tie) {sg13g2_tielo L_LO}
+set ::flow(spare_control) {u_ahb_slave.* u_regs.* u_scan_seq.* u_packer.* u_classify.* u_eob_corr.*}
+set ::flow(spare_control_except) {u_eob_corr.g_word*}
+set ::flow(spare_distance) 100.0
+set ::flow(spare_reach) 65.0
+set ::flow(spare_grid) 20.0
+set ::flow(spare_row_end) 15.0
+set ::flow(spare_rows) 4
+set ::flow(spare_spread) 30.0
+# Pins are shared out to ties over at most 20 um before legalization, which spreads a group by up to 10 um
+# more, so that each tie stays within the tie span
+set ::flow(spare_tie_split) 20.0
+
 # Hold margins of the clock tree stage and of the ECO on extracted wires
 # The clock tree stage's margin covers the estimate's optimism on register and scan paths, at most 0.052 and
 # 0.071 ns in run margins-E, and leaves the SRAM inputs (up to 0.154 ns) to the ECO, which repairs hold where
