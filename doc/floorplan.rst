@@ -144,11 +144,177 @@ Ports                                            Clock    Functional mode       
 In functional mode ``scan_en`` is low and the scan values are never sampled, so the budget holds only their
 wiring.
 
+Spare cells
+-----------
+
+Once the base layers are made, a change to the block must be metal-only: connections change and spare cells
+are used, while every transistor stays where it is. The block therefore carries groups of spare cells beside
+its control logic, which is where changes after tape-out are expected. The spare stage of the flow places
+them after global placement (see the flow guide).
+
+Expected changes
+~~~~~~~~~~~~~~~~
+
+Each group is sized for one of the changes below, and a larger change takes cells from neighbouring groups.
+
+=============================================== ===============================================================
+Change                                          Spares it takes
+=============================================== ===============================================================
+New register bit with reset, on a scan chain,   the flop and the clock gate of the group, an inverter to make a
+behind a clock gate with its test enable        constant one where the gate must stay open
+Decode term of up to four inputs                two NAND2 and one NOR2 (an AND4), or NAND2 and NOR2 with
+                                                inverters for mixed polarity
+Inverted or gated enable                        an inverter, or a NAND2 or NOR2, or the AOI21 or OAI21 where the
+                                                enable meets an existing term
+2:1 multiplexer into a read-data or control bit the MUX2
+Compare or parity bit                           the XOR2
+Hold repair of the new wires                    the two delay cells, and the BUF2 where a new wire is long
+Antenna repair of the new wires                 a jump to a higher layer next to the gate first, otherwise one
+                                                of the two diodes
+=============================================== ===============================================================
+
+Group contents
+~~~~~~~~~~~~~~
+
+All spares are the smallest drive of their kind, because a change on a control path needs function rather
+than drive. Leakage is the Liberty figure at the typical corner (1.20 V, 25 C), which the power check uses,
+and at the slow corner (1.08 V, 125 C).
+
+========== ======================== ===== ========== ============ =============
+Kind       Cell                     Count Area (um2) Leakage typ  Leakage slow
+========== ======================== ===== ========== ============ =============
+Scan flop  ``sg13g2_sdfrbpq_1``         1      63.50      0.72 nW       3.30 nW
+Clock gate ``sg13g2_slgcp_1``           1      30.84      0.42 nW       2.01 nW
+NAND2      ``sg13g2_nand2_1``           2      14.52      0.16 nW       0.63 nW
+NOR2       ``sg13g2_nor2_1``            2      14.52      0.17 nW       0.82 nW
+AOI21      ``sg13g2_a21oi_1``           1       9.07      0.11 nW       0.44 nW
+OAI21      ``sg13g2_o21ai_1``           1       9.07      0.13 nW       0.49 nW
+MUX2       ``sg13g2_mux2_1``            1      18.14      0.25 nW       1.06 nW
+XOR2       ``sg13g2_xor2_1``            1      14.52      0.18 nW       0.86 nW
+Inverter   ``sg13g2_inv_1``             2      10.89      0.13 nW       0.61 nW
+Buffer     ``sg13g2_buf_2``             1       9.07      0.18 nW       0.88 nW
+Delay      ``sg13g2_dlygate4sd3_1``     2      32.66      0.80 nW       3.62 nW
+Diode      ``sg13g2_antennanp``         2      10.89      0.01 nW       0.01 nW
+Tie low    ``sg13g2_tielo``             4      29.03      0.23 nW       0.05 nW
+Group                                  21     266.72      3.48 nW      14.79 nW
+========== ======================== ===== ========== ============ =============
+
+Cells are named for their group and kind, for example ``spare_g12_nand2_0``, ``spare_g12_mux2`` and
+``spare_g12_tie_3``, and groups are numbered west to east.
+
+Distance to the control logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that puts a spare into a path adds two wires: from the driver to the spare, and from the spare to
+the load. Each wire of length L adds the driver's delay per unit of load times the wire's capacitance. The
+flow's placement estimate gives 0.189 fF/um for horizontal and 0.236 fF/um for vertical wires at the slow
+corner, so 0.21 fF/um is taken. The smallest two-input gates add 5.6 ps/fF (NAND2) to 7.4 ps/fF (OAI21) at
+the slow corner, averaged over rising and falling outputs, so 7 ps/fF is taken for both the old driver and the
+spare. The wire resistance adds under 2 ps at 100 um and is left out. A spare at distance L from its
+path then costs about 2 x 0.21 x 7 = 2.9 ps/um.
+
+The wire budget is 0.3 ns. A one-gate change then costs its spare's own delay (0.18 ns for a NAND2 with
+three loads) plus at most 0.3 ns of wire, which stays below the 0.80 ns of setup slack that release 1.2 had on
+its worst path (run release-1.2). The budget gives a spare distance of 0.3 ns / 2.9 ps/um = 103 um, taken as
+100 um: every control register must have all the cells of one group within 100 um, measured as Manhattan
+distance between cell centres.
+
+A group of 21 cells takes about 267 um2, and once legalized its cells lie up to 30 um from the group's
+centre (25.8 um in run spares-2). The group's centre must therefore lie within 70 um of each register that it
+serves. The stage places centres within 65 um of the registers, which leaves 5 um for the registers to move
+in legalization.
+
+The control registers are the flops of the modules below. The classifier and the flush are counted without
+their wide data registers, so the 1,000-bit correction-bit buffer of ``u_eob_corr`` is left out.
+
+============================== ================================= =====================
+Unit                           Instances                         Registers, run spares-2
+============================== ================================= =====================
+AHB slave                      ``u_ahb_slave.*``                    51
+Registers                      ``u_regs.*``                        183
+Sequencer                      ``u_scan_seq.*``                    358
+Packer                         ``u_packer.*``                      624
+Classifier                     ``u_classify.*``                    210
+EOB run and flush control      ``u_eob_corr.*`` less ``g_word``    116
+Total                                                             1,542
+============================== ================================= =====================
+
+Placement
+~~~~~~~~~
+
+The stage legalizes the global placement first, since global placement leaves some registers over the
+macros. It then lays a grid of candidate centres at a 20 um pitch over the rows, at least 15 um from a row's
+end, and chooses centres until every control register has one within 65 um, always the centre that serves
+most registers still without a group. A centre whose registers all have another group is dropped again. The
+group's cells are put in four rows around the centre, and detailed placement legalizes them with the rest.
+After that the spares are locked, so that later legalization moves neither a group nor its ties.
+
+Run spares-2 placed 81 groups: 1,377 spare cells and 324 ties, 1,701 cells of 21,604 um2, with a leakage of
+0.28 uW at the typical corner and 1.20 uW at the slow corner. Utilization after detailed placement rose from
+49.7% to 51.2% with them, and the finished layout had 53.8%. The figures of the released layout are in the README.
+
+Tie-offs and clocks
+~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low, to tie cells of its own group. A tie cell drives at most 8 pins, which is
+Liberty's fanout limit, and spans at most the flow's tie span of 40 um. The tie nets are the group's own and
+carry no functional load, so a change cuts a spare loose without touching other logic.
+
+=============== ===================================================================================
+Cell            Inputs while unused
+=============== ===================================================================================
+Scan flop       ``D``, ``SCD``, ``SCE`` and ``RESET_B`` low, so it is held in reset and ``Q`` is 0
+                from any start, also in four-state simulation. ``CLK`` is on the group's gate.
+Clock gate      ``CLK``, ``GATE`` and ``SCE`` low, so ``GCLK`` stays low.
+Logic and delay every input low
+Diode           no connection, since it has no gate
+=============== ===================================================================================
+
+Outputs are left unconnected, and no spare is on a clock tree. A run with the gates' clock pins on the tree
+(spares-1) raised the insertion delay of ``clk`` from 1.59 to 1.99 ns and needed 221 more hold delay cells
+than the same netlist without spares (spares-0). With the pins tied (spares-2), the tree stayed at 1.58 to
+1.75 ns and the hold cells close to spares-0 (113 delay cells and 653 hold buffers, against 85 and 728). An unused spare therefore draws leakage alone. Note that the timer sees the unused flops as
+unclocked. The flow's check names them as spares and passes.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+A change that uses the group's flop makes these connections:
+
+* the gate's ``CLK`` to the nearest leaf net of its clock that has fewer than 8 sinks, which is Liberty's
+  fanout limit. In run spares-2 such a ``clk`` leaf lay 35 um from a group at the median and 218 um at most;
+  ``hclk`` has 15 leaves, and only the groups by the AHB slave lie near them;
+* the gate's ``GATE`` to the new enable, or to the output of a spare inverter on the tie for an open gate;
+* the gate's ``SCE`` to the nearest net of the clock gates' scan enable tree, so that the flop shifts;
+* the flop's ``RESET_B`` to the nearest net of the reset tree of its clock, and ``D`` and ``Q`` to the logic;
+* the flop's ``SCE`` to the nearest net of the flops' scan enable tree;
+* the chain: the nearest link between two flops of the same clock, ``A.Q`` to ``B.SCD``, is cut and becomes
+  ``A.Q`` to the spare's ``SCD`` and the spare's ``Q`` to ``B.SCD``. The chain grows by one flop, well within
+  its limit of 600, and the chain record is updated to match.
+
+The leaf's extra wire makes the spare flop's clock later than its neighbours' by up to about 0.15 ns at the
+slow corner for 218 um, which the change's timing takes in. The new shift links are short, so their hold is
+mended with the group's delay cells.
+
+Layers of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change may use Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, which are the signal
+routing layers and the cuts between them. All other layers stay as released: the base layers up to Cont,
+Metal1 with the cells' own wiring, pins and rails, and TopVia1 and TopMetal1 of the grid. TopMetal2 carries
+nothing. No signal of the block is routed on Metal1, so every connection that a change cuts or makes, a tie
+included, is on Via1 or above.
+
 Checks
 ------
 
 ``make check_floorplan`` holds the placed design to these rules: the starting utilization, the aspect ratio,
 macro rows and orientation, keep-outs, pin sides and layers, every flop on one chain of one clock, scan enable
-at every test-enable pin, and the routing and grid layers. It prints each figure and fails on any miss. Give
+at every test-enable pin, and the routing and grid layers. Unused spare flops are counted apart, as off the
+chains by plan, and so are their test enables. The spares are held to the plan: the kinds and counts of every
+group, every input on a tie of its group within the tie span and fanout limit, the flops on their group's
+gate and the gate on a clock, every spare within 30 um of its group's centre, and every control register with
+a whole group within 100 um. The detailed placement and finishing stages run the spare rules too, and fail on
+a miss. It prints each figure and fails on any miss. Give
 ``CHECK_DEF=file`` to check a DEF in place of the placed database. A DEF records no routing layers, so that
 line fails for a DEF.
