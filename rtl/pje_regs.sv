@@ -349,8 +349,17 @@ module pje_regs
   logic [3:0]                beat_bytes;
   logic [SCAN_BYTE_BITS-1:0] scan_bytes;
   logic                      scan_bytes_clear;
+  logic [4:0]                scan_low_sum;
+  logic [SCAN_BYTE_BITS-5:0] scan_high_next;
 
   assign scan_bytes_clear = pass_begins & seq_encode;
+
+  // Add the beat to the low four bits and select the upper count by their carry
+  // Keep the sum split, so that the carry chain of the upper bits starts at the count register and runs
+  // beside the low sum. Synthesis built a single 20-bit sum as a ripple carry behind the beat register.
+  assign scan_low_sum = {1'b0, scan_bytes[3:0]} + {1'b0, beat_bytes};
+  assign scan_high_next = scan_low_sum[4] ? scan_bytes[SCAN_BYTE_BITS-1:4] + (SCAN_BYTE_BITS-4)'(1)
+                                          : scan_bytes[SCAN_BYTE_BITS-1:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,7 +377,7 @@ module pje_regs
     end else if (scan_bytes_clear) begin
       scan_bytes <= '0;
     end else if (beat_bytes != '0) begin
-      scan_bytes <= scan_bytes + SCAN_BYTE_BITS'(beat_bytes);
+      scan_bytes <= {scan_high_next, scan_low_sum[3:0]};
     end
   end
 
