@@ -17,10 +17,11 @@ export DESIGN TOP THREADS TECH_DIR RUN_DIR SDC RTL_FILES MACROS
 
 TECH_FILES = $(addprefix $(TECH_DIR)/,tech.lef cells.lef slow.lib typ.lib fast.lib dont_use.txt \
 	layer_rc.tcl margins.tcl hold_cells.txt $(foreach macro,$(MACROS),$(macro).lef $(macro)_slow.lib $(macro)_typ.lib $(macro)_fast.lib))
-FLOW_LIB = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/plan.tcl $(FLOW_TRIAL)
+FLOW_LIB = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/plan.tcl flow/lib/spares.tcl \
+	flow/lib/spare_rules.tcl $(FLOW_TRIAL)
 BLOCK_SETUP = flow/$(DESIGN)/setup.tcl
 
-.PHONY: measures pass_power ci model_test unit_test bench bench_signoff flow_ci early all tech synth floorplan place spares detail_place cts route finish signoff equivalence equivalence_synth \
+.PHONY: measures pass_power ci model_test unit_test bench bench_signoff flow_ci early all tech synth floorplan place detail_place cts route finish signoff equivalence equivalence_synth \
 	equivalence_place check_floorplan pictures versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -139,20 +140,11 @@ $(RUN_DIR)/3_place.sha256: $(RUN_DIR)/2_floorplan.odb FORCE
 $(RUN_DIR)/3_place.odb: $(RUN_DIR)/3_place.sha256
 	$(call run_stage,place,3_place)
 
-# Spare cells, in groups by the control registers
-spares: $(RUN_DIR)/3_spares.odb
-
-$(RUN_DIR)/3_spares.sha256: $(RUN_DIR)/3_place.odb FORCE
-	$(call input_hash,$(RUN_DIR)/3_place.def $(SDC) $(FLOW_LIB) flow/lib/spares.tcl $(BLOCK_SETUP) $(TECH_FILES))
-
-$(RUN_DIR)/3_spares.odb: $(RUN_DIR)/3_spares.sha256
-	$(call run_stage,spares,3_spares)
-
 # Detailed placement
 detail_place: $(RUN_DIR)/4_detail_place.odb
 
-$(RUN_DIR)/4_detail_place.sha256: $(RUN_DIR)/3_spares.odb FORCE
-	$(call input_hash,$(RUN_DIR)/3_spares.def $(SDC) $(FLOW_LIB) flow/lib/detail_place.tcl $(BLOCK_SETUP) $(TECH_FILES))
+$(RUN_DIR)/4_detail_place.sha256: $(RUN_DIR)/3_place.odb FORCE
+	$(call input_hash,$(RUN_DIR)/3_place.def $(SDC) $(FLOW_LIB) flow/lib/detail_place.tcl $(BLOCK_SETUP) $(TECH_FILES))
 
 $(RUN_DIR)/4_detail_place.odb: $(RUN_DIR)/4_detail_place.sha256
 	$(call run_stage,detail_place,4_detail_place)

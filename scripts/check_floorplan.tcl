@@ -360,12 +360,7 @@ foreach load [driven_pins [[$block findBTerm $::flow(scan_enable)] getNet]] {
     }
 }
 set unreached 0
-set spare_enables 0
 foreach inst $cells {
-    if {[$inst findITerm SCE] ne "NULL" && ![dict exists $reached $inst] && [spare_group $inst] ne ""} {
-        incr spare_enables
-        continue
-    }
     if {[$inst findITerm SCE] ne "NULL" && ![dict exists $reached $inst]} {
         incr unreached
         if {$unreached <= 10} {
@@ -374,7 +369,6 @@ foreach inst $cells {
     }
 }
 check [expr {$unreached == 0}] "scan enable reaches [dict size $reached] test-enable pins, $unreached missed"
-puts "check_floorplan: $spare_enables test enables of unused spares are tied low, off scan enable"
 
 # Hold the spares to the plan
 foreach result [spare_results] {

@@ -88,6 +88,13 @@ puts "flow: hold repair took [expr {[clock seconds] - $start}] s"
 # wire and 1.1 ns of slew.
 build_scan_enable_tree gates
 global_connect
+
+# Keep the spare flops and clock gates from repair, now that the tree builders are done with their pins
+foreach inst [[flow_block] getInsts] {
+    if {[spare_group $inst] ne ""} {
+        $inst setDoNotTouch 1
+    }
+}
 report_net_fanout $::flow(scan_enable)
 
 # Legalize

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-read_stage 3_spares
+read_stage 3_place
 read_constraints detail_place
 
 # Legalize and improve

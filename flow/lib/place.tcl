@@ -37,6 +37,9 @@ stitch_scan_chains [file join $::flow(run) 3_place.chains]
 # Share the tie cells among nearby pins
 share_tie_cells
 
+# Place the spare groups, whose ties stay their own
+place_spare_groups
+
 # Build the reset trees and the scan enable's tree of the flops
 build_reset_trees
 build_scan_enable_tree flops

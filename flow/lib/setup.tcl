@@ -18,6 +18,7 @@ source $flow_lib/report.tcl
 source $flow_lib/scan.tcl
 source $flow_lib/plan.tcl
 source $flow_lib/spare_rules.tcl
+source $flow_lib/spares.tcl
 source $::flow(block_dir)/setup.tcl
 
 # Apply a trial's settings over the block's

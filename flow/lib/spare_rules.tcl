@@ -35,8 +35,28 @@ proc clock_driver {iterm} {
     return ""
 }
 
-# Hold the spares to the plan: kinds and counts in each group, inputs tied low within the tie span, flops on the
-# group's clock gate, each cell near its group's centre, and every control register with all
+# Follow a test-enable pin back through buffers and inverters to a port, or give nothing
+proc enable_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} break
+        set input [$driver findITerm $::flow(tree_input)]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Hold the spares to the plan: kinds and counts in each group, the reset and test enables on their trees, other
+# inputs tied low within the tie span, flops on the group's clock gate, each cell near its group's centre, and every control register with all
 # the cells of one group within the spare distance. Gives a list of results, each a flag and a message.
 proc spare_results {} {
     if {![llength $::flow(spare_kinds)]} {
@@ -85,6 +105,8 @@ proc spare_results {} {
 
     # Inputs, clocks and ties
     set loose 0
+    set off_tree 0
+    set tree_pins 0
     set unclocked 0
     set tied_pins 0
     dict for {group cells} $groups {
@@ -106,6 +128,21 @@ proc spare_results {} {
                         incr unclocked
                         puts "spares: [$inst getName] is not clocked by its group's gate"
                     }
+                } elseif {$pin eq $::flow(reset_pin)} {
+                    set driver [clock_driver $iterm]
+                    if {$driver eq "" || [string match $::flow(tie_pattern) [[$driver getMaster] getName]]} {
+                        incr off_tree
+                        puts "spares: [$inst getName]/$pin is not on a reset tree"
+                    } else {
+                        incr tree_pins
+                    }
+                } elseif {$pin eq $::flow(clock_gate_test_pin)} {
+                    if {[enable_source $iterm] ne $::flow(scan_enable)} {
+                        incr off_tree
+                        puts "spares: [$inst getName]/$pin is not on the scan enable"
+                    } else {
+                        incr tree_pins
+                    }
                 } else {
                     if {[spare_tied [$iterm getNet] $group]} {
                         incr tied_pins
@@ -118,6 +155,8 @@ proc spare_results {} {
         }
     }
     lappend results [list [expr {$loose == 0}] "$tied_pins spare inputs on their groups' ties, $loose elsewhere"]
+    lappend results [list [expr {$off_tree == 0 && $tree_pins > 0}] \
+        "$tree_pins spare reset and test-enable pins on the reset trees and scan enable, $off_tree elsewhere"]
     lappend results [list [expr {$unclocked == 0}] "spare flops on their groups' clock gates, $unclocked misses"]
     set widest 0
     set over_fanout 0
