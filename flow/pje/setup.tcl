@@ -37,7 +37,9 @@ set ::flow(scan_map) {
 set ::flow(flop_pattern) {sg13g2_*df*}
 set ::flow(tie_pattern) {sg13g2_tie*}
 # Widest cluster of pins that one shared tie cell drives, in um
-set ::flow(tie_span) 40.0
+# A tie net carries a constant, so its length costs no timing. At 40 um the 6,584 tied pins took 1,251 ties,
+# and at 80 um 914 (runs r1 and tie80), which keeps the cell area within its goal with the spares.
+set ::flow(tie_span) 80.0
 set ::flow(scan_enable) scan_en
 # Test ports that the modes hold constant by case analysis; the finishing stage checks their nets' slews
 set ::flow(constant_ports) {scan_en scan_mode}
