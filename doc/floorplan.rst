@@ -211,13 +211,15 @@ flow's placement estimate gives 0.189 fF/um for horizontal and 0.236 fF/um for v
 corner, so 0.21 fF/um is taken. The smallest two-input gates add 5.6 ps/fF (NAND2) to 7.4 ps/fF (OAI21) at
 the slow corner, averaged over rising and falling outputs, so 7 ps/fF is taken for both the old driver and the
 spare. The wire resistance adds under 2 ps at 100 um and is left out. A spare at distance L from its
-path then costs about 2 x 0.21 x 7 = 2.9 ps/um.
+path then costs about 2 x 0.21 x 7 = 2.9 ps/um. The review of the plan put a MUX2 into the worst control path
+of run spares-2 and timed it with the placement estimate, which slows the driver's and the spare's input
+edges too. That measured about 4.0 ps/um: 0.26 ns for wires of 23 and 17 um, and 0.61 ns for 112 and 102 um.
 
-The wire budget is 0.3 ns. A one-gate change then costs its spare's own delay (0.18 ns for a NAND2 with
-three loads) plus at most 0.3 ns of wire, which stays below the 0.80 ns of setup slack that release 1.2 had on
-its worst path (run release-1.2). The budget gives a spare distance of 0.3 ns / 2.9 ps/um = 103 um, taken as
-100 um: every control register must have all the cells of one group within 100 um, measured as Manhattan
-distance between cell centres.
+The wire budget was first set at 0.3 ns, which gives 0.3 ns / 2.9 ps/um = 103 um, taken as 100 um. With the
+measured 4.0 ps/um, a spare 100 um away costs 0.4 ns of wire, and with a MUX2 0.61 ns in all. The worst
+control path of run spares-2 had 0.98 ns of setup slack, and kept 0.37 ns with that change, so the distance
+stays at 100 um, with the wire budget taken as 0.4 ns. Every control register must have all the cells of one
+group within 100 um, measured as Manhattan distance between cell centres.
 
 A group of 21 cells takes about 267 um2, and once legalized its cells lie up to 30 um from the group's
 centre (25.8 um in run spares-2). The group's centre must therefore lie within 70 um of each register that it
@@ -256,16 +258,20 @@ Run spares-2 placed 81 groups: 1,377 spare cells and 324 ties, 1,701 cells of 21
 Tie-offs and clocks
 ~~~~~~~~~~~~~~~~~~~
 
-Every spare input is tied low, to tie cells of its own group. A tie cell drives at most 8 pins, which is
+Every spare input other than the flop's reset and the test enables is tied low, to tie cells of its own
+group. A tie cell drives at most 8 pins, which is
 Liberty's fanout limit, and spans at most the flow's tie span of 40 um. The tie nets are the group's own and
 carry no functional load, so a change cuts a spare loose without touching other logic.
 
 =============== ===================================================================================
 Cell            Inputs while unused
 =============== ===================================================================================
-Scan flop       ``D``, ``SCD``, ``SCE`` and ``RESET_B`` low, so it is held in reset and ``Q`` is 0
-                from any start, also in four-state simulation. ``CLK`` is on the group's gate.
-Clock gate      ``CLK``, ``GATE`` and ``SCE`` low, so ``GCLK`` stays low.
+Scan flop       ``D`` and ``SCD`` low. ``RESET_B`` is on the reset net of the nearest control
+                register with a reset, and ``SCE`` on ``scan_en``, both placed before the reset and
+                scan enable trees are built, so the trees take them in. ``CLK`` is on the group's
+                gate, so the flop is reset with its domain and keeps ``Q`` at 0 after that.
+Clock gate      ``CLK`` and ``GATE`` low, so ``GCLK`` stays low. ``SCE`` is on ``scan_en``, and
+                goes on the clock gates' scan enable tree with the functional gates.
 Logic and delay every input low
 Diode           no connection, since it has no gate
 =============== ===================================================================================
@@ -281,20 +287,27 @@ Using a spare flop
 
 A change that uses the group's flop makes these connections:
 
-* the gate's ``CLK`` to the nearest leaf net of its clock that has fewer than 8 sinks, which is Liberty's
-  fanout limit. In run spares-2 such a ``clk`` leaf lay 35 um from a group at the median and 218 um at most;
-  ``hclk`` has 15 leaves, and only the groups by the AHB slave lie near them;
+* the gate's ``CLK`` to a leaf net of its clock that reaches the clock port through buffers alone and has
+  fewer than 8 sinks, which is Liberty's fanout limit. A net behind a functional clock gate would clock the
+  spare only while that gate's enable is on. Among such nets within 200 um, take the one whose arrival plus
+  the spare gate's delay (0.17 ns at the slow corner) comes nearest to the arrival at the registers that the
+  new bit talks to. In run spares-2 these nets lay 32 um from a group's gate at the median and 175 um at
+  most, and ``hclk`` has 15 leaves, which only the groups by the AHB slave lie near;
 * the gate's ``GATE`` to the new enable, or to the output of a spare inverter on the tie for an open gate;
-* the gate's ``SCE`` to the nearest net of the clock gates' scan enable tree, so that the flop shifts;
-* the flop's ``RESET_B`` to the nearest net of the reset tree of its clock, and ``D`` and ``Q`` to the logic;
-* the flop's ``SCE`` to the nearest net of the flops' scan enable tree;
+* the flop's ``D`` and ``Q`` to the logic. Its reset and both test enables are on their trees already;
 * the chain: the nearest link between two flops of the same clock, ``A.Q`` to ``B.SCD``, is cut and becomes
   ``A.Q`` to the spare's ``SCD`` and the spare's ``Q`` to ``B.SCD``. The chain grows by one flop, well within
   its limit of 600, and the chain record is updated to match.
 
-The leaf's extra wire makes the spare flop's clock later than its neighbours' by up to about 0.15 ns at the
-slow corner for 218 um, which the change's timing takes in. The new shift links are short, so their hold is
-mended with the group's delay cells.
+Most control registers sit behind a functional gate and a local clock buffer, so a spare clocked from an
+ungated leaf through its own gate runs early. The review measured 0.16 ns early for a leaf 33 um away and
+0.49 ns for one 175 um away on an upper tree net. An early spare clock costs setup on paths into the new bit
+and hold on paths out of it, so the link out of the spare (spare ``Q`` to the next flop's ``SCD``) is the one
+that needs a delay cell in shift mode. A change may then need both of its group's delay cells, and takes
+more from a neighbouring group. The change's own ECO stage writes the new chain record, which the shift
+simulation reads, and a change's patched RTL goes through the four-state reset check. The unused spares
+are not in the RTL, so that check never sees them. The shift simulation and the gate-level runs of the
+bench cover their tie-offs on the netlist.
 
 Layers of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,9 +324,9 @@ Checks
 ``make check_floorplan`` holds the placed design to these rules: the starting utilization, the aspect ratio,
 macro rows and orientation, keep-outs, pin sides and layers, every flop on one chain of one clock, scan enable
 at every test-enable pin, and the routing and grid layers. Unused spare flops are counted apart, as off the
-chains by plan, and so are their test enables. The spares are held to the plan: the kinds and counts of every
-group, every input on a tie of its group within the tie span and fanout limit, the flops on their group's
-gate and the gate on a clock, every spare within 30 um of its group's centre, and every control register with
+chains by plan. The spares are held to the plan: the kinds and counts of every group, the flop's reset and the
+test enables on their trees, every other input on a tie of its group within the tie span and fanout limit, the
+flops on their group's gate, every spare within 30 um of its group's centre, and every control register with
 a whole group within 100 um. The detailed placement and finishing stages run the spare rules too, and fail on
 a miss. It prints each figure and fails on any miss. Give
 ``CHECK_DEF=file`` to check a DEF in place of the placed database. A DEF records no routing layers, so that

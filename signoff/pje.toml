@@ -99,15 +99,16 @@ scheme = "qualified"
 from = ["u_write_fifo.entry"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written"
 
-# Release 1.1 goals, against release 1.0's 14.384 mW and 806,044 um2 of cells (run release-1)
-# The units that idle between passes now stop their clocks, which the breakdown put at 6.2 mW of clock pins on
-# ungated flops; runs margins-A to -E drew 10.59 to 10.80 mW. The goal is 23.5% below release 1.0.
+# Release 1.3 goals
+# Power keeps release 1.1's goal, 23.5% below release 1.0's 14.384 mW (run release-1); release 1.2 drew
+# 10.845 mW (run release-1.2). Unused spares add leakage alone, 0.28 uW at the typical corner.
 [[goal]]
 figure = "power_mw"
 max = 11.0
 
-# Shared ties (47,784 um2 before), hold cells repaired on extracted wires (20,915 um2 before) and the enable
-# multiplexers that the clock gates replace; run margins-E had 725,727 um2. The goal is 8.2% below release 1.0.
+# Release 1.1's goal of 740,000 um2 of cells (8.2% below release 1.0's 806,044 um2, run release-1), plus the
+# 21,604 um2 of spare cells and their ties that the floorplan guide's spare plan gives, rounded up to the next
+# thousand
 [[goal]]
 figure = "cell_area_um2"
-max = 740000
+max = 762000
