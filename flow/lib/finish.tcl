@@ -64,7 +64,7 @@ global_connect
 check_legal
 check_macros
 check_supplies
-check_spares
+check_spares 1
 set drc_report [file join $::flow(run) final.drc.rpt]
 detailed_route -check_only -output_drc $drc_report
 set violations 0

@@ -33,8 +33,12 @@ if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
 
 # Read the technology, cells and macros
 # Hold the spares to the plan, failing the stage on a miss
-proc check_spares {} {
-    foreach result [spare_results] {
+proc check_spares {{routed 0}} {
+    set results [spare_results]
+    if {$routed} {
+        lappend results {*}[spare_clock_results]
+    }
+    foreach result $results {
         lassign $result ok message
         puts "spares: [expr {$ok ? "ok  " : "MISS"}] $message"
         if {!$ok} { flow_fail "spares: $message" }

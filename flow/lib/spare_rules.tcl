@@ -207,8 +207,9 @@ proc spare_results {} {
     lappend results [list [expr {$spread <= $::flow(spare_spread)}] \
         [format "every spare within %.1f um of its group's centre, limit %.1f um" $spread $::flow(spare_spread)]]
 
-    # Control registers
+    # Control registers, and the groups that serve each clock's
     set registers 0
+    set serving {}
     set far 0
     set farthest 0.0
     foreach inst [$block getInsts] {
@@ -225,10 +226,12 @@ proc spare_results {} {
         incr registers
         set box [$inst getBBox]
         set nearest ""
+        set clock [clock_source [$inst findITerm CLK]]
         dict for {group centre} $centres {
             lassign $centre x y
             set distance [expr {(abs([$box xCenter] - $x) + abs([$box yCenter] - $y)) / $dbu + [dict get $group_spread $group]}]
             if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+            if {$distance <= $::flow(spare_distance)} { dict set serving $clock $group 1 }
         }
         if {$nearest eq ""} continue
         set farthest [expr {max($farthest, $nearest)}]
@@ -240,5 +243,111 @@ proc spare_results {} {
     lappend results [list [expr {$registers > 0 && $far == 0}] [format \
         "%d control registers, each with a whole group within %.1f um, limit %.1f um, %d beyond" \
         $registers $farthest $::flow(spare_distance) $far]]
+    dict for {clock wanted} $::flow(spare_clock_groups) {
+        set count [expr {[dict exists $serving $clock] ? [dict size [dict get $serving $clock]] : 0}]
+        lappend results [list [expr {$count >= $wanted}] \
+            "$count groups lie whole within $::flow(spare_distance) um of $clock control registers, at least $wanted wanted"]
+    }
     return $results
+}
+
+# Find for each group the nearest pin of a leaf net that reaches its clock port through buffers alone and has
+# room below the fanout limit, on the clock of the group's nearest control register. A used spare flop takes
+# its clock there. Gives a list of results, each a flag and a message.
+proc spare_clock_results {} {
+    set block [flow_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver ""
+        set loads 0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+                if {[[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
+            }
+        }
+        if {$driver eq "" || $sinks == 0 || $loads >= $::flow(max_fanout)} continue
+        if {![string match $::flow(buffer_pattern) [[$driver getMaster] getName]]} continue
+        set source [ungated_source $net]
+        if {$source eq ""} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend pins [$box xCenter] [$box yCenter]
+        }
+        lappend leaves [list $source $pins]
+    }
+    set distances {}
+    set far 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_g(\d+)_} [$inst getName]] || ![string match $::flow(clock_gate_pattern) [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set clock [spare_group_clock [$box xCenter] [$box yCenter]]
+        set nearest ""
+        foreach leaf $leaves {
+            lassign $leaf source pins
+            if {$source ne $clock} continue
+            foreach {x y} $pins {
+                set distance [expr {(abs([$box xCenter] - $x) + abs([$box yCenter] - $y)) / double($dbu)}]
+                if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+            }
+        }
+        if {$nearest eq "" || $nearest > $::flow(spare_clock_reach)} {
+            incr far
+            puts "spares: [$inst getName] has no ungated $clock leaf with room within $::flow(spare_clock_reach) um"
+        }
+        if {$nearest ne ""} { lappend distances $nearest }
+    }
+    set distances [lsort -real $distances]
+    set count [llength $distances]
+    set median [expr {$count ? [lindex $distances [expr {$count / 2}]] : 0}]
+    set longest [expr {$count ? [lindex $distances end] : 0}]
+    return [list [list [expr {$count > 0 && $far == 0}] [format \
+        "ungated clock leaves with room pass %.1f um from a spare gate at the median and %.1f um at most, limit %.1f um, %d beyond" \
+        $median $longest $::flow(spare_clock_reach) $far]]]
+}
+
+# Follow a net back through buffers to a clock port, or give nothing
+proc ungated_source {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $::flow(clocks)} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match $::flow(buffer_pattern) [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm $::flow(tree_input)] getNet]
+    }
+    return ""
+}
+
+# Give the clock of the control register nearest to a point
+proc spare_group_clock {x y} {
+    set best ""
+    set best_distance 0
+    foreach inst [[flow_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL" || [regexp {^spare_g} $name]} continue
+        set match 0
+        foreach pattern $::flow(spare_control) {
+            if {[string match $pattern $name]} { set match 1 }
+        }
+        foreach pattern $::flow(spare_control_except) {
+            if {[string match $pattern $name]} { set match 0 }
+        }
+        if {!$match} continue
+        set box [$inst getBBox]
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [clock_source [$inst findITerm CLK]]
+            set best_distance $distance
+        }
+    }
+    return $best
 }

@@ -142,6 +142,58 @@ proc place_spare_groups {} {
         }
     }
 
+    # Add groups by the registers of a clock that has fewer than its share, the point that reaches most first
+    # A group serves one clock at a time, since its flop takes one clock, so a small domain beside a large one
+    # would otherwise keep one or two spare flops.
+    set spacing [to_dbu $::flow(spare_spacing)]
+    dict for {clock wanted} $::flow(spare_clock_groups) {
+        set own {}
+        foreach register $registers {
+            if {[clock_source [[lindex $register 0] findITerm CLK]] eq $clock} { lappend own $register }
+        }
+        while {1} {
+            set serving 0
+            foreach index $chosen {
+                lassign [lindex $points $index] x y
+                foreach register $own {
+                    if {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y) <= $reach} {
+                        incr serving
+                        break
+                    }
+                }
+            }
+            if {$serving >= $wanted} break
+            set best -1
+            set best_count 0
+            set index 0
+            foreach point $points {
+                lassign $point x y
+                set near 0
+                foreach other $chosen {
+                    lassign [lindex $points $other] ox oy
+                    if {abs($ox - $x) + abs($oy - $y) < $spacing} { set near 1 }
+                }
+                if {!$near} {
+                    set reached_count 0
+                    foreach register $own {
+                        if {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y) <= $reach} { incr reached_count }
+                    }
+                    if {$reached_count > $best_count} {
+                        set best $index
+                        set best_count $reached_count
+                    }
+                }
+                incr index
+            }
+            if {$best < 0} {
+                flow_fail "$clock has $serving spare groups by its [llength $own] control registers, and no room for $wanted"
+                break
+            }
+            lappend chosen $best
+        }
+        puts "spares: $clock has [llength $own] control registers and $serving groups within reach of them"
+    }
+
     # Number the groups west to east, then south to north
     set groups [lsort -integer -index 0 [lsort -integer -index 1 [lmap index $chosen {lindex $points $index}]]]
     puts "spares: [llength $groups] groups reach every control register within $::flow(spare_reach) um"
@@ -303,4 +355,3 @@ proc tie_pins {prefix pins} {
     }
     return $ties
 }
-

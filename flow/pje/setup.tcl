@@ -92,6 +92,12 @@ set ::flow(spare_reach) 65.0
 set ::flow(spare_grid) 20.0
 set ::flow(spare_row_end) 15.0
 set ::flow(spare_rows) 4
+# The 51 AHB slave registers on hclk had two groups within reach (run spares-2), so the bus domain is given
+# four, at least 40 um apart
+set ::flow(spare_clock_groups) {hclk 4}
+set ::flow(spare_spacing) 40.0
+# A used spare flop takes its clock from an ungated leaf with room within this distance of its gate
+set ::flow(spare_clock_reach) 200.0
 set ::flow(spare_spread) 30.0
 # Pins are shared out to ties over at most 20 um before legalization, which spreads a group by up to 10 um
 # more, so that each tie stays within the tie span
