@@ -79,7 +79,7 @@ repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(cap_margin)
 set hold_cells [get_lib_cells [read_list $tech/hold_cells.txt]]
 set start [clock seconds]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::flow(hold_margin)
+repair_timing -hold -hold_margin $::flow(hold_margin) {*}$::flow(hold_options)
 set_dont_use $hold_cells
 puts "flow: hold repair took [expr {[clock seconds] - $start}] s"
 

@@ -56,7 +56,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         repair_timing -setup -skip_pin_swap -skip_cell_moves
     }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$::flow(hold_options)
     set_dont_use $hold_cells
 
     # Place the new and resized cells, holding the others where they are

@@ -110,6 +110,11 @@ set ::flow(spare_tie_split) 20.0
 # the fast corner's hold 0.018 ns above the ECO's extracted view on release 1.0, so the ECO aims at 0.03 ns.
 set ::flow(hold_margin) 0.08
 set ::flow(eco_hold_margin) 0.03
+# Hold repair pads only the ends that miss its margin
+# Without this the layout tool's repair also pads ends that meet the margin narrowly. Trial r4 took 805 hold
+# buffers at the ECO stage for 19 ends that missed, and 20 with it (trial holda), 6,000 um2 less, with the
+# ECO's worst hold slack at 0.034 ns.
+set ::flow(hold_options) {-hold_missed_only}
 
 # Clock and reset plans
 # The gate leads are the medians of the 84 gates of the routed block of commit deb0845, by the levels of
