@@ -226,6 +226,10 @@ LAYOUT_PICTURE_STAGE ?= 4_detail_place
 doc/layout.png: FORCE
 	DEF=$(RUN_DIR)/$(LAYOUT_PICTURE_STAGE).def IMAGE=$@ RESOLUTION=5.0 $(PICTURE_RUN) flow/lib/picture.tcl
 
+# Picture of the spare groups and the control registers that they serve
+doc/spares.png: FORCE
+	DEF=$(RUN_DIR)/final.def IMAGE=$(abspath $@) $(HIGHLIGHT_RUN) flow/lib/spare_picture.tcl
+
 versions:
 	@$(TOOL_VERSIONS)
 

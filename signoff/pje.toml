@@ -101,14 +101,14 @@ reason = "a FIFO word is read only once the synchronized write pointer shows it 
 
 # Release 1.3 goals
 # Power keeps release 1.1's goal, 23.5% below release 1.0's 14.384 mW (run release-1); release 1.2 drew
-# 10.845 mW (run release-1.2). Unused spares add leakage alone, 0.28 uW at the typical corner.
+# 10.845 mW (run release-1.2). Unused spares add leakage alone, 0.29 uW at the typical corner.
 [[goal]]
 figure = "power_mw"
 max = 11.0
 
 # Release 1.1's goal of 740,000 um2 of cells (8.2% below release 1.0's 806,044 um2, run release-1), plus the
-# 21,604 um2 of spare cells and their ties that the floorplan guide's spare plan gives, rounded up to the next
+# 22,137 um2 of spare cells and their ties that the floorplan guide's spare plan gives, rounded up to the next
 # thousand
 [[goal]]
 figure = "cell_area_um2"
-max = 762000
+max = 763000
