@@ -244,23 +244,33 @@ Total                                                             1,542
 Placement
 ~~~~~~~~~
 
-The stage legalizes the global placement first, since global placement leaves some registers over the
-macros. It then lays a grid of candidate centres at a 20 um pitch over the rows, at least 15 um from a row's
-end, and chooses centres until every control register has one within 65 um, always the centre that serves
-most registers still without a group. A centre whose registers all have another group is dropped again. The
-group's cells are put in four rows around the centre, and detailed placement legalizes them with the rest.
-After that the spares are locked, so that later legalization moves neither a group nor its ties.
+The spare step runs in the placement stage, after the chains are stitched and the functional ties shared,
+and before the reset and scan enable trees are built. It legalizes the global placement first, since global
+placement leaves some registers over the macros. It then lays a grid of candidate centres at a 20 um pitch
+over the rows, at least 15 um from a row's end, and chooses centres until every control register has one
+within 65 um, always the centre that serves most registers still without a group. A centre whose registers
+all have another group is dropped again.
 
-Run spares-2 placed 81 groups: 1,377 spare cells and 324 ties, 1,701 cells of 21,604 um2, with a leakage of
-0.28 uW at the typical corner and 1.20 uW at the slow corner. Utilization after detailed placement rose from
-49.7% to 51.2% with them, and the finished layout had 53.8%. The figures of the released layout are in the README.
+A group's flop can take one clock, so a small clock domain beside a large one would keep few spare flops.
+The AHB slave's 51 registers on ``hclk`` had two groups within reach in run spares-2. The step therefore adds
+groups by the registers of ``hclk`` until four lie within reach of them, at least 40 um apart, each at the
+point that reaches most of them.
+
+The group's cells are put in four rows around the centre and legalized, its pins are shared out to tie
+cells over at most 20 um, and the ties are legalized in turn. Detailed placement then locks the spares, so
+that later legalization moves neither a group nor its ties.
+
+Run r4 placed 83 groups: 1,411 spare cells and 332 ties, 1,743 cells of 22,137 um2, with a leakage of
+0.29 uW at the typical corner and 1.23 uW at the slow corner. The figures of the released layout are in the
+README.
 
 Tie-offs and clocks
 ~~~~~~~~~~~~~~~~~~~
 
 Every spare input other than the flop's reset and the test enables is tied low, to tie cells of its own
 group. A tie cell drives at most 8 pins, which is
-Liberty's fanout limit, and spans at most the flow's tie span of 40 um. The tie nets are the group's own and
+Liberty's fanout limit, and its pins lie within 20 um of each other before legalization (33 um at most after
+it in run r4). The tie nets are the group's own and
 carry no functional load, so a change cuts a spare loose without touching other logic.
 
 =============== ===================================================================================
@@ -291,8 +301,8 @@ A change that uses the group's flop makes these connections:
   fewer than 8 sinks, which is Liberty's fanout limit. A net behind a functional clock gate would clock the
   spare only while that gate's enable is on. Among such nets within 200 um, take the one whose arrival plus
   the spare gate's delay (0.17 ns at the slow corner) comes nearest to the arrival at the registers that the
-  new bit talks to. In run spares-2 these nets lay 32 um from a group's gate at the median and 175 um at
-  most, and ``hclk`` has 15 leaves, which only the groups by the AHB slave lie near;
+  new bit talks to. The finishing stage holds every spare gate to such a net within 200 um, measured to the
+  net's nearest pin. In run r4 they passed 28 um from a gate at the median and 178 um at most;
 * the gate's ``GATE`` to the new enable, or to the output of a spare inverter on the tie for an open gate;
 * the flop's ``D`` and ``Q`` to the logic. Its reset and both test enables are on their trees already;
 * the chain: the nearest link between two flops of the same clock, ``A.Q`` to ``B.SCD``, is cut and becomes
@@ -326,8 +336,9 @@ macro rows and orientation, keep-outs, pin sides and layers, every flop on one c
 at every test-enable pin, and the routing and grid layers. Unused spare flops are counted apart, as off the
 chains by plan. The spares are held to the plan: the kinds and counts of every group, the flop's reset and the
 test enables on their trees, every other input on a tie of its group within the tie span and fanout limit, the
-flops on their group's gate, every spare within 30 um of its group's centre, and every control register with
-a whole group within 100 um. The detailed placement and finishing stages run the spare rules too, and fail on
+flops on their group's gate, every spare within 30 um of its group's centre, every control register with
+a whole group within 100 um, and four groups whole within 100 um of the ``hclk`` control registers. The
+finishing stage also holds every spare gate to an ungated clock leaf with room within 200 um. The detailed placement and finishing stages run the spare rules too, and fail on
 a miss. It prints each figure and fails on any miss. Give
 ``CHECK_DEF=file`` to check a DEF in place of the placed database. A DEF records no routing layers, so that
 line fails for a DEF.

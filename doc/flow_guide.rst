@@ -220,7 +220,7 @@ The variables of ``setup.tcl`` are these. The values are those of this block.
      - scan swap and stitching, placement
      - Flop to scan flop pairs, flop masters that must have a pair, tie cells, and the widest cluster in um
        of pins that a shared tie drives
-     - four pairs, ``sg13g2_*df*``, ``sg13g2_tie*``, 40.0
+     - four pairs, ``sg13g2_*df*``, ``sg13g2_tie*``, 80.0
    * - ``scan_enable``, ``scan_in``, ``scan_out``
      - scan stitching, placement
      - Port names; the scan enable gets its buffer tree at placement
@@ -260,11 +260,36 @@ The variables of ``setup.tcl`` are these. The values are those of this block.
      - Clock gate masters, clock pin and test enable pin, and the lead in ns that a gate's clock pin takes over
        its registers while the clocks are ideal, for subtrees of one, two and three or more levels
      - ``sg13g2_*lgcp*``, ``CLK``, ``SCE``, ``0.39 0.60 0.66``
-   * - ``hold_margin``, ``eco_hold_margin``
+   * - ``hold_margin``, ``eco_hold_margin``, ``hold_options``
      - clock tree, ECO
      - Hold slack in ns that hold repair aims at on estimated wires after the tree, and on extracted wires
-       in the ECO (see `Hold margins`_)
-     - 0.08, 0.03
+       in the ECO, and further options of hold repair (see `Hold margins`_)
+     - 0.08, 0.03, ``-hold_missed_only``
+   * - ``spare_kinds``, ``spare_clock_gate``, ``spare_diode``, ``spare_tie``
+     - placement, spare rules
+     - Kind name, cell and count of each spare in a group, the kind that clocks the group's flops, the
+       diode cell left unconnected, and the tie cell and pin of the spares' own ties
+     - 12 kinds and 17 cells, ``slgcp``, ``sg13g2_antennanp``, ``sg13g2_tielo L_LO``
+   * - ``spare_control``, ``spare_control_except``
+     - placement, spare rules
+     - Instance patterns of the control registers that the groups serve, and those left out
+     - six units, ``u_eob_corr.g_word*``
+   * - ``spare_distance``, ``spare_reach``, ``spare_spread``
+     - placement, spare rules
+     - In um: the distance within which every control register must have a whole group, the distance from
+       the registers within which the step puts group centres, and the most that a spare may lie from its
+       group's centre
+     - 100.0, 65.0, 30.0
+   * - ``spare_grid``, ``spare_row_end``, ``spare_rows``, ``spare_tie_split``
+     - placement
+     - In um: pitch of the candidate centres, and their least distance from a row's end; rows of a group
+       before legalization; widest cluster of pins on one spare tie before legalization
+     - 20.0, 15.0, 4, 20.0
+   * - ``spare_clock_groups``, ``spare_spacing``, ``spare_clock_reach``
+     - placement, spare rules, finishing
+     - Least number of groups by each listed clock's control registers and their least spacing in um, and
+       the distance in um within which each spare gate must find an ungated clock leaf with room
+     - ``hclk 4``, 40.0, 200.0
    * - ``reset_pin``, ``buffer_pattern``, ``tree_input``, ``tree_output``
      - placement
      - Asynchronous reset pin of the flops, buffers that the reset and scan enable trees replace, and the tree
@@ -559,6 +584,10 @@ show a miss. At 0.15 ns the stage put in 2,279 hold cells (margins-D), against 6
 at 0.03 ns, since sign-off read the worst hold at the fast corner 0.018 ns above the ECO's own extracted
 view on release 1.0 (0.105 against 0.087 ns).
 
+Both repairs run with ``-hold_missed_only``, so that only the ends under the margin are padded. Without it
+the layout tool also pads ends that meet the margin narrowly: on trial r4 of release 1.3 the ECO put in 805
+hold buffers for 19 ends that missed, and with it 20 (trial holda), about 6,000 um2 less.
+
 On measures-4 every one of the 1,000 worst endpoints is timed by a clock, since each scan port is now timed
 against the clock of its own chain. After the clock tree every endpoint is within the limit, the worst by 0.208 ns.
 At placement four endpoints are over the limit. ``scan_out[12]`` is 0.962 ns optimistic, the block
@@ -665,8 +694,35 @@ Placement starts with a tie cell for each tied pin, most of them ``RESET_B`` of 
 the cells are placed, ``share_tie_cells`` rebuilds the ties of each kind over clusters of at most the fanout
 limit and at most ``::flow(tie_span)`` um wide and high, found by halving the pins by their places as the
 reset trees are, and keeps their nets from repair. A macro's pins share ties only among themselves, so that
-no tie net runs between macros. On the closing flow 6,584 ties became 1,308, about 38,000 um2 less, and the
-longest tie net is 133 um. Ties on ports are left alone.
+no tie net runs between macros. On the closing flow of release 1.1, at a span of 40 um, 6,584 ties became
+1,308, about 38,000 um2 less, and the longest tie net is 133 um. Release 1.3 shares them over 80 um, since a
+tie net carries a constant and its length costs no timing: trial tie80 took the same pins to 914 ties. Ties
+on ports are left alone.
+
+Spare cells
+-----------
+
+The placement stage places groups of spare cells by the control registers once the chains are stitched and
+the ties shared, and before the reset and scan enable trees are built (``place_spare_groups`` in
+``flow/lib/spares.tcl``). The floorplan guide gives the plan, and the block's settings give its kinds,
+distances and grid. The step legalizes the placement, chooses group centres from the grid so that every
+control register has one within ``spare_reach``, adds groups by the registers of each clock in
+``spare_clock_groups``, lays each group's cells around its centre, and connects them:
+
+* the flops' ``RESET_B`` to the reset net of the nearest control register with a reset, and every ``SCE`` to
+  the scan enable, so that the tree builders take them in;
+* the flops' ``CLK`` to the group's clock gate, whose clock pin is tied low;
+* every other input to the group's own tie cells, at most the fanout limit each.
+
+The spare cells other than the flops and gates, and their tie and clock nets, are kept from repair at once,
+and the flops and gates once the clock tree stage has built the gates' scan enable tree, because the tree
+builders reconnect their pins and stop on a cell that may not be touched. Detailed placement locks the
+spares. The detailed placement and finishing stages and ``make check_floorplan`` hold them to the spare
+rules of ``flow/lib/spare_rules.tcl``, and ``make doc/spares.png`` draws them.
+
+Unused spare flops are unclocked to the timer, since their gates are tied off. The stages' check of
+unclocked registers names them and passes, and fails on any other. A block without spares sets
+``spare_kinds`` empty.
 
 Nets held constant by the modes
 -------------------------------
