@@ -126,7 +126,8 @@ $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.sha256
 floorplan: $(RUN_DIR)/2_floorplan.odb
 
 $(RUN_DIR)/2_floorplan.sha256: $(RUN_DIR)/1_synth.v FORCE
-	$(call input_hash,$< $(SDC) $(FLOW_LIB) flow/lib/floorplan.tcl $(BLOCK_SETUP) flow/$(DESIGN)/floorplan.tcl $(TECH_FILES))
+	$(call input_hash,$< $(SDC) $(FLOW_LIB) flow/lib/floorplan.tcl $(BLOCK_SETUP) flow/$(DESIGN)/floorplan.tcl \
+		$(wildcard flow/$(DESIGN)/pins.tcl) $(TECH_FILES))
 
 $(RUN_DIR)/2_floorplan.odb: $(RUN_DIR)/2_floorplan.sha256
 	$(call run_stage,floorplan,2_floorplan)

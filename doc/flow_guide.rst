@@ -216,6 +216,11 @@ The variables of ``setup.tcl`` are these. The values are those of this block.
      - floorplan, clock tree, routing
      - Lowest and highest signal routing layer
      - ``Metal2 Metal5``
+   * - ``pin_file``
+     - floorplan, floorplan check
+     - File of ``place_pin`` commands that places every signal pin, written by ``scripts/pin_places.py`` from
+       a routed DEF; empty lets the pin placer place them in the channels
+     - ``flow/pje/pins.tcl``, release 1.1's pins
    * - ``scan_map``, ``flop_pattern``, ``tie_pattern``, ``tie_span``
      - scan swap and stitching, placement
      - Flop to scan flop pairs, flop masters that must have a pair, tie cells, and the widest cluster in um
@@ -289,7 +294,7 @@ The variables of ``setup.tcl`` are these. The values are those of this block.
      - placement, spare rules, finishing
      - Least number of groups by each listed clock's control registers and their least spacing in um, and
        the distance in um within which each spare gate must find an ungated clock leaf with room
-     - ``hclk 4``, 40.0, 200.0
+     - ``hclk 4``, 40.0, 300.0
    * - ``reset_pin``, ``buffer_pattern``, ``tree_input``, ``tree_output``
      - placement
      - Asynchronous reset pin of the flops, buffers that the reset and scan enable trees replace, and the tree

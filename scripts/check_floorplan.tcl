@@ -253,6 +253,50 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {$misplaced == 0}] "$pins signal pins on their sides and layers, $misplaced misplaced"
 
+# Check the pins against the pin file, where the settings give one
+if {$::flow(pin_file) ne ""} {
+    set channel [open [file join $root $::flow(pin_file)]]
+    set planned {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} $line \
+                -> name layer x y width height]} {
+            dict set planned $name [list $layer $x $y $width $height]
+        } elseif {[string trim $line] ne "" && ![string match #* $line]} {
+            check 0 "pin file line not understood: $line"
+        }
+    }
+    close $channel
+    set moved 0
+    set found 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![dict exists $planned $name]} {
+            incr moved
+            puts "check_floorplan: pin $name is not in the pin file"
+            continue
+        }
+        incr found
+        lassign [dict get $planned $name] layer x y width height
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { lappend boxes $box }
+        }
+        set box [lindex $boxes 0]
+        set same [expr {[llength $boxes] == 1 && [[$box getTechLayer] getName] eq $layer \
+            && abs(([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] - $x) < 0.001 \
+            && abs(([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] - $y) < 0.001 \
+            && abs([$box dx] / double([$block getDbUnitsPerMicron]) - $width) < 0.001 \
+            && abs([$box dy] / double([$block getDbUnitsPerMicron]) - $height) < 0.001}]
+        if {!$same} {
+            incr moved
+            if {$moved <= 10} { puts "check_floorplan: pin $name differs from the pin file" }
+        }
+    }
+    check [expr {$moved == 0 && $found == [dict size $planned]}] \
+        "[dict size $planned] pins in $::flow(pin_file), $found found, $moved differ or are missing"
+}
+
 # Trace each chain from its scan input through scan flops, buffers and inverters to its scan output
 set twins [dict values $::flow(scan_map)]
 proc driven_pins {net} {

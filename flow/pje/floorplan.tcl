@@ -206,22 +206,29 @@ remove_rows $north_channel_left $hist_low $north_channel_right $top
 remove_rows $west_channel_left $bottom $west_channel_right $code_high
 remove_rows $east_channel_left $bottom $east_channel_right $code_high
 
-# Place pins in the channels, none on the short edges
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_name $port] }
+# Place pins where the chip's integration holds them, or else in the channels, none on the short edges
+# Release 1.3 takes new base layers under the chip's existing wiring, so its pins stand where release 1.1 put
+# them. The pin placer would otherwise place them anew from the netlist.
+if {$::flow(pin_file) ne ""} {
+    source $::flow(pin_file)
+    puts "floorplan: [llength [get_ports *]] ports, pins placed from $::flow(pin_file)"
+} else {
+    proc port_names {patterns} {
+        set names {}
+        foreach pattern $patterns {
+            foreach port [get_ports $pattern] { lappend names [get_name $port] }
+        }
+        return $names
     }
-    return $names
+    set_io_pin_constraint -pin_names [port_names {s_axis_* clk rst_n}] \
+        -region top:[format %.2f $north_channel_left]-[format %.2f $north_channel_right]
+    set_io_pin_constraint -pin_names [port_names {m_axis_* scan_*}] \
+        -region bottom:[format %.2f $west_channel_left]-[format %.2f $west_channel_right]
+    set_io_pin_constraint -pin_names [port_names {ahb_* hclk hresetn}] \
+        -region bottom:[format %.2f $east_channel_left]-[format %.2f $east_channel_right]
+    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks \
+        -exclude left:* -exclude right:*
 }
-set_io_pin_constraint -pin_names [port_names {s_axis_* clk rst_n}] \
-    -region top:[format %.2f $north_channel_left]-[format %.2f $north_channel_right]
-set_io_pin_constraint -pin_names [port_names {m_axis_* scan_*}] \
-    -region bottom:[format %.2f $west_channel_left]-[format %.2f $west_channel_right]
-set_io_pin_constraint -pin_names [port_names {ahb_* hclk hresetn}] \
-    -region bottom:[format %.2f $east_channel_left]-[format %.2f $east_channel_right]
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks \
-    -exclude left:* -exclude right:*
 
 # Swap flops for scan flops before the grid
 swap_scan_flops

@@ -26,6 +26,8 @@ set ::flow(core_size) {3853.44 952.56}
 set ::flow(core_margin) 7.56
 set ::flow(macro_halo) 5.04
 set ::flow(signal_layers) {Metal2 Metal5}
+# Pins at release 1.1's places, written by scripts/pin_places.py; empty lets the pin placer choose
+set ::flow(pin_file) flow/pje/pins.tcl
 
 # Scan
 set ::flow(scan_map) {
@@ -97,7 +99,9 @@ set ::flow(spare_rows) 4
 set ::flow(spare_clock_groups) {hclk 4}
 set ::flow(spare_spacing) 40.0
 # A used spare flop takes its clock from an ungated leaf with room within this distance of its gate
-set ::flow(spare_clock_reach) 200.0
+# Such leaves lay 28 to 37 um from a gate at the median and 178 to 260 um at most (runs r4 and pins). A 300 um
+# wire adds about 63 fF to the leaf, which the review's 175 um case put at 14 ps on the leaf's own sinks.
+set ::flow(spare_clock_reach) 300.0
 set ::flow(spare_spread) 30.0
 # Pins are shared out to ties over at most 20 um before legalization, which spreads a group by up to 10 um
 # more, so that each tie stays within the tie span
