@@ -107,8 +107,8 @@ figure = "power_mw"
 max = 11.0
 
 # Release 1.1's goal of 740,000 um2 of cells (8.2% below release 1.0's 806,044 um2, run release-1), plus the
-# 22,137 um2 of spare cells and their ties that the floorplan guide's spare plan gives, rounded up to the next
+# 21,871 um2 of spare cells and their ties that the floorplan guide's spare plan gives, rounded up to the next
 # thousand
 [[goal]]
 figure = "cell_area_um2"
-max = 763000
+max = 762000
