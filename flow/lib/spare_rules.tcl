@@ -255,6 +255,9 @@ proc spare_results {} {
 # room below the fanout limit, on the clock of the group's nearest control register. A used spare flop takes
 # its clock there. Gives a list of results, each a flag and a message.
 proc spare_clock_results {} {
+    if {![llength $::flow(spare_kinds)]} {
+        return [list [list 1 "the settings give no spare kinds"]]
+    }
     set block [flow_block]
     set dbu [$block getDbUnitsPerMicron]
     set leaves {}

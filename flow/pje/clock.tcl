@@ -33,7 +33,7 @@ set_routing_layers -signal [join $::flow(signal_layers) -] -clock Metal4-Metal5
 # Build both trees
 # A skew of 0.2 ns is 2% of the core period and keeps the port registers well inside sign-off's 300 ps of
 # their mean arrival. Liberty's fanout limit of 8 holds on clock nets, so no leaf cluster takes more than 8.
-clock_tree_synthesis -sink_clustering_size $::flow(max_fanout) -max_skew $skew_goal
+clock_tree_synthesis -sink_clustering_size $::flow(max_fanout) -max_skew $skew_goal {*}$::flow(cts_options)
 report_cts
 estimate_parasitics -placement
 

@@ -107,6 +107,12 @@ set ::flow(spare_spread) 30.0
 # more, so that each tie stays within the tie span
 set ::flow(spare_tie_split) 20.0
 
+# Build the clock trees from buffers up to sg13g2_buf_8
+# With sg13g2_buf_16 free, the tree builder took 139 of them and the clock tree drew 4.08 mW, and the block
+# 11.009 mW against the goal of 11.0 (run release-1.3 at 2a67f8d). Without it trial ctsB drew 10.333 mW,
+# with the worst clock slew at a register 111.8 ps and setup +1.014 ns after the ECO stage.
+set ::flow(cts_options) {-buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}
+
 # Hold margins of the clock tree stage and of the ECO on extracted wires
 # The clock tree stage's margin covers the estimate's optimism on register and scan paths, at most 0.052 and
 # 0.071 ns in run margins-E, and leaves the SRAM inputs (up to 0.154 ns) to the ECO, which repairs hold where
