@@ -223,7 +223,7 @@ pictures: $(RUN_DIR)/4_detail_place.odb
 	done
 
 # Small picture of the latest layout for the README
-LAYOUT_PICTURE_STAGE ?= 4_detail_place
+LAYOUT_PICTURE_STAGE ?= final
 doc/layout.png: FORCE
 	DEF=$(RUN_DIR)/$(LAYOUT_PICTURE_STAGE).def IMAGE=$@ RESOLUTION=5.0 $(PICTURE_RUN) flow/lib/picture.tcl
 

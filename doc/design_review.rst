@@ -326,3 +326,132 @@ under Review cases:
   leaves the others alone. Word 7 still answers ERROR.
 * Size. The kit has no full adder, so the adders take about 95 cells and the whole change about 180
   before repair, within the goal of 500.
+
+Spare cell review
+-----------------
+
+The spare cell plan of the floorplan guide was reviewed before the release layout, by a reviewer who had
+no part in it, against the requirements, the flow's spare stage and rules, and the layout of trial run
+spares-2. The reviewer worked each expected change through as a metal-only change on concrete places,
+timed the changes in memory with the placement estimate of the flow's layer RC on top of the extracted
+slack, and ran the shift simulation on the trial's netlist. No change was routed, and no sign-off check
+was run by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R1
+     - The reset and scan enable trees are built in clusters of exactly the fanout limit, so the nets
+       nearest a group are full (252 of 257 core reset nets and 959 of 967 scan enable nets drive 8
+       pins). Hooking a spare flop's ``RESET_B`` or ``SCE`` or the gate's ``SCE`` onto them breaks the
+       limit, and a metal-only change cannot add a buffer. Nets with room lay 184 um (reset) and 196 um
+       (scan enable) from a group at the median.
+     - must fix
+     - The spare step now runs inside the placement stage before the trees are built, with the flop's
+       ``RESET_B`` on the reset net of the nearest control register that has a reset and both test
+       enables on ``scan_en``, so the tree builders take them in.
+     - the spare rules (reset and test enables on their trees), sign-off electrical (fanout)
+     - closed: 246 spare reset and test-enable pins on their trees, electrical passes in both modes (release-1.3)
+   * - R2
+     - The plan's clock rule took the nearest leaf with room. For 66 of 81 groups that is a net behind
+       a functional clock gate, which would clock the spare only while an unrelated enable is on. Ungated
+       leaves with room lay 32 um away at the median and 175 um at most, and a spare clocked from them
+       runs 0.16 to 0.49 ns early against the registers that it serves.
+     - must fix
+     - The rule now takes only leaves that reach the clock port through buffers, within 300 um, chosen
+       by arrival plus the spare gate's delay against the served registers, and the finishing stage
+       holds every spare gate to such a leaf with room within 300 um. The early clock and its hold cost
+       are stated in the plan. Trial r5 hung the spare gates on the clock for the tree builder and
+       released them after, to keep a leaf with room by each group: the farthest such leaf stayed at
+       177 um, and the insertion delay rose by 0.15 ns with twice the hold buffers, so it was dropped.
+     - the finishing stage's spare rules; a rehearsal change timed at both corners (the next job)
+     - partly closed: ungated leaves with room pass 31 um from a gate at the median and 297 um at most (release-1.3). No check measures a leaf's arrival against the served registers
+   * - R3
+     - The wire cost of 2.9 ps/um leaves out the slower edges. A MUX2 put into the worst control path
+       (0.976 ns) cost 0.26 ns from a group 23 and 17 um away and 0.61 ns from one 112 and 102 um away,
+       about 4.0 ps/um.
+     - should fix
+     - The plan gives the measured cost and restates the budget as 0.4 ns against the worst control
+       path's slack, keeping the distance of 100 um.
+     - the review's timed insertion (run spares-2)
+     - closed in the plan text, on the review's figures
+   * - R4
+     - All 51 AHB slave registers are on ``hclk``, and only two groups lie within 100 um of them, so a
+       bus-side change has two spare flops within reach.
+     - should fix
+     - The spare step adds groups by the ``hclk`` control registers until four lie within reach, at
+       least 40 um apart.
+     - the spare rules (groups by each listed clock's registers)
+     - closed: four groups lie whole within 100 um of the ``hclk`` registers (release-1.3)
+   * - R5
+     - The packer's output registers have no reset, and the nearest core reset net lay 263 um from
+       group 13, so a new bit with reset there found no reset net within reach.
+     - should fix
+     - Closed by R1's fix: every spare flop is on a reset tree in the base layers.
+     - the spare rules
+     - closed with R1: every spare flop's reset is on a reset tree (release-1.3)
+   * - R6
+     - With the spare clock early, hold is lost on the link out of the spare (0.253 to 0.016 ns in shift
+       mode at the fast corner), and on the new bit's functional loads, so a change may need both delay
+       cells of its group.
+     - should fix
+     - The plan names the link out of the spare for the hold fix and takes more delay cells from a
+       neighbouring group.
+     - the change's own hold repair and sign-off (the next job)
+     - closed in the plan text
+   * - R7
+     - The four-state reset check runs on the RTL and never sees a spare.
+     - should fix
+     - The plan says that the shift simulation and the gate-level bench runs cover the unused spares'
+       tie-offs, and that a change's patched RTL goes through the four-state check.
+     - shift simulation, sign-off gatesim
+     - closed: shift simulation 16 of 16 with 82 spare flops off the chains, gatesim 24 of 24 (release-1.3)
+   * - R8
+     - Unused spares have constant outputs, and their flops are unclocked, which the sign-off's
+       structure and constrained checks might reject.
+     - must check
+     - None needed: the sign-off passed structure (7 of 7) and constrained (19 of 19) on trial
+       spares-2.
+     - sign-off structure and constrained
+     - closed: structure 7 of 7, constrained 19 of 19 (spares-2, release-1.3)
+   * - R9
+     - Nothing writes an updated chain record for a metal-only change.
+     - note
+     - The plan gives the record to the change's own ECO stage, as the functional ECO wrote its own.
+     - shift simulation of the next job
+     - open for the next job
+   * - R10
+     - Small differences: group 30 of spares-2 had five ties, the guide's check text said the gate is on
+       a clock where the rules hold it tied.
+     - note
+     - The text was corrected, and the plan's figures are taken from the release run.
+     - reading
+     - closed
+   * - R11
+     - Antenna repair from a group was reasoned only. A diode of more than 0.16 um2 covers each long new
+       wire, and a layer jump may find Metal5 taken by the read bus near the classifier.
+     - note
+     - None in the base. The next job runs the antenna check on its change.
+     - sign-off antenna of the next job
+     - open for the next job
+
+Changes worked through on trial spares-2, timed with the placement estimate on top of the extracted slack
+(setup at the slow corner in functional mode):
+
+============================================== ===== ======================================= ===========================================
+Change and place                               Group New wire                                Slack before, after
+============================================== ===== ======================================= ===========================================
+New bit with reset beside ``u_regs.cmd_start`` 62    gate clock 33 um, chain link 11 + 13 um 4.62 to 4.52 ns
+Same beside ``u_packer.m_axis_tdata[24]``      13    gate clock 175 um, reset 263 um         shift hold -0.04 ns, 0.20 with a delay cell
+Four-input decode at ``u_eob_corr.flush_due``  33    21 to 33 um                             2.94 to 2.59 ns
+MUX2 into ``u_classify.run_base[5]``           9     23 and 17 um                            0.98 to 0.72 ns
+Same from a group 100 um away                  10    112 and 102 um                          0.98 to 0.37 ns
+MUX2 into ``u_ahb_slave.ahb_hrdata[5]``        46    41 and 46 um                            7.77 to 7.49 ns
+============================================== ===== ======================================= ===========================================

@@ -10,6 +10,41 @@ from that run. The clock, reset and insertion delay figures come from release 1.
 b975a92) and were not measured again on release 1.1, so take the insertion delays from the release 1.1
 models, which carry them.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new base layout, built by the full flow from RTL that holds release 1.2's ``SCAN_BYTES``
+register. It keeps release 1.1's outline, pins, macro places, supply grid and clock plan: the floorplan
+places every signal pin from release 1.1's final DEF, and the run release-1.3 was compared with a build of
+release 1.1 (same die, the same 266 signal pin shapes on the same layers, the same macro places and
+orientations, and the same special nets). Only the pins' placement status changed, from placed to fixed. For
+integration the following changed:
+
+* The register map is release 1.2's, ``SCAN_BYTES`` included.
+* The block carries 82 groups of spare cells by its control logic for metal-only changes after tape-out
+  (floorplan guide, section Spare cells). Their instances are named ``spare_g<group>_<kind>``, are unused,
+  and appear in the netlists and the power netlist. They add no port. A later metal-only change may use
+  Via1 to Metal5 alone, so the pins, supply pins and TopMetal1 stay as they are now.
+* The cells inside the outline were placed and routed anew, so every hand-off view is new: take the
+  netlists, abstract, parasitics and timing models of release 1.3. The abstract's pins are those of
+  release 1.1.
+* The 16 scan chains hold the 6,484 functional flops as before (418 on chains 0 to 13, 415 on chain 14,
+  217 on chain 15), in a new order, which the run writes to ``3_place.chains``. The 82 spare flops are on no
+  chain.
+* The clock trees are built from buffers up to ``sg13g2_buf_8`` and are later than release 1.1's. The
+  views sessions of run release-1.3 report these rising insertion delays, over every sink with the SRAM
+  clock pins:
+
+  ====== =============== =============== ===============
+  Clock  Slow (ns)       Typical (ns)    Fast (ns)
+  ====== =============== =============== ===============
+  clk    1.655 to 2.139  1.032 to 1.364  0.684 to 0.928
+  hclk   1.891 to 2.151  1.166 to 1.338  0.767 to 0.891
+  ====== =============== =============== ===============
+
+  Balance your tree to the release 1.3 models, which carry them.
+* The timing, drop and power figures of release 1.3 are in the README's table against release 1.2.
+
 Release 1.2
 -----------
 

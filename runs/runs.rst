@@ -650,3 +650,32 @@ ci-9
 ``.ci/run`` on a clean clone of commit a1125ee, the release commit of release 1.2, in ``/work``, with an empty
 environment apart from ``PATH`` and ``PDK_ROOT``, passed in 8 minutes 3 seconds, ``make eco_test`` and the
 patched copy's lock, design and bench checks among it.
+
+
+spares-0 to ctsB, sd, V1 to V3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial runs of release 1.3's spare step and the flow settings around it, each a full flow run from synthesis
+with 4 threads in a run folder of its own. The spare cell record gives each with its figures.
+
+
+release-1.3 (first run)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on a clean clone of commit 2a67f8d in ``/work`` (2,019 s).
+The sign-off command failed the power goal alone (11.009 mW against 11.0), with every other check passing;
+``make measures`` failed only on the wire-delay measure (20.7%). The excerpt is
+``runs/release-1.3-first-make.txt``, and the release record gives the cause and the fix.
+
+
+release-1.3
+~~~~~~~~~~~
+
+Release 1.3 was made from a clean clone of commit fd49656 in ``/work``. ``make signoff
+SIGNOFF_FLAGS=--record THREADS=4`` built the layout, ran the sign-off command, ``make measures`` and ``make
+check_views`` in 2,086 s. The sign-off command ended with SIGNOFF PASS (29 passed), and ``make measures``
+failed on the wire-delay measure (21.2%) and the slack correlation at placement (1.055 ns), both listed in
+``signoff/pending``, so ``make signoff`` ended with status 1. ``signoff run signoff/pje.toml --release`` then
+ended with SIGNOFF PASS (30 passed, record 17 of 17, goals 4 of 4) in 670 s. Its final DEF is the same as
+trial ctsB's (SHA-256 ``d63768a9…fdd6353b8``). The release record gives the figures, and the excerpts are
+``runs/release-1.3-make.txt`` and ``runs/release-1.3.txt``.

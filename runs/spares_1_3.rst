@@ -25,12 +25,18 @@ td0        aade6da r1 without timing-driven global placement
 r4         7aef7f5 four groups by the ``hclk`` registers, ties over 80 um
 r5         7aef7f5 r4 with the spare gates hung on the clock for the tree builder and released after
 holda      7aef7f5 r4 with hold repair padding only the ends that miss the margin
+pins       b3dac96 holda with the pins at release 1.1's places, as release-1.3's first run built it
+ns2        fd49656 pins without spares, to measure their power
+rp100      b3dac96 pins with power recovery on every path after the clock tree stage's repair
+ctsA       b3dac96 pins with the tree builder's slew aim eased (``-load_ratio 0.8``)
+ctsB       b3dac96 pins with the tree built from buffers up to ``sg13g2_buf_8``
 ========== ======= ===================================================================================
 
 The sources are those of the commit named, as they stood in the working tree. spares-0 to spares-2 already
 had the count's split sum of 2a6605e, and spares-1 differs from 91cbbcb in the gate's clock pin, which no
 commit holds. A trial's own setting stood in a file given as ``FLOW_TRIAL`` (spares-0, m0.80, tie60,
-tie80, td0, holda), and r5's change never landed. holda's setting landed in 9f5108a.
+tie80, td0, holda, ns2, rp100, ctsA, ctsB), and r5's change never landed. holda's setting landed in
+9f5108a, ctsB's in fd49656, and rp100's code was taken out again.
 
 ======== ====== ========= ============= =============== ============== ================ ===============
 Run      Groups Spare um2 Cell area um2 Setup after ECO Hold after ECO ECO hold buffers clk insertion
@@ -46,6 +52,11 @@ td0      81     21,604    768,065       +0.840 ns       +0.064 ns      1,569    
 r4       83     22,137    764,692       +1.060 ns       +0.071 ns      805              1.60 to 1.79 ns
 r5       83     22,137    764,510       +1.168 ns       +0.080 ns      836              1.74 to 1.89 ns
 holda    83     22,137    758,700       +1.098 ns       +0.034 ns      20               1.60 to 1.79 ns
+pins     82     21,871    759,642       +1.084 ns       +0.032 ns      92               1.68 to 1.86 ns
+ns2      0      0         734,810       +1.143 ns       +0.031 ns      41               1.77 to 1.91 ns
+rp100    82     21,871    764,387       +0.993 ns       +0.031 ns      43               1.68 to 1.86 ns
+ctsA     82     21,871    752,707       +1.221 ns       +0.030 ns      49               1.57 to 1.81 ns
+ctsB     82     21,871    757,100       +1.014 ns       +0.031 ns      67               1.92 to 2.11 ns
 ======== ====== ========= ============= =============== ============== ================ ===============
 
 What was learnt
@@ -70,6 +81,22 @@ cost, since a tie net carries a constant. The bus clock's two added groups (r4) 
 the margin too. With ``-hold_missed_only`` (holda) it put in 20, and the cell area fell to 758,700 um2
 against the goal of 763,000. The sign-off then read the worst hold at +0.035 ns, where release 1.2 had
 +0.085 ns.
+
+Power. The first release run on the layout of trial pins drew 11.009 mW against the goal of 11.0 mW
+(release record). The sign-off's power check, run alone on the trials (about 90 s each), read 10.800 mW
+for the same netlist without spares (ns2), 11.014 mW with power recovery on the logic (rp100, 1,331 cells
+sized down), and 10.333 mW with the clock trees built from buffers up to ``sg13g2_buf_8`` (ctsB). The tree
+of trial pins held 139 ``sg13g2_buf_16``, and the clock tree drew 0.17 mW more than release 1.1's. ctsA failed
+the spares' clock leaf rule at the finishing stage (a leaf 325 um from a gate, against 300 um), so its power
+was not measured. ctsB's setting
+went into the release.
+
+Slack correlation. On the release layout (ctsB's) the placement estimate was up to 1.055 ns optimistic on
+9 endpoints in ``u_block_buf`` (release record). Trial sd held the clock tree stage's repair from sizing
+cells down (``-skip_size_down``) and read 1.148 ns, with 69 endpoints over 0.291 ns, 10.356 mW and 763,148
+um2. Trials V1 (``sg13g2_buf_16`` at the root only), V2 (buffers ``sg13g2_buf_2`` to ``sg13g2_buf_8``) and
+V3 (``-load_ratio 0.7``) each left one spare gate 319 to 328 um from an ungated clock net with room, against
+the rule's 300 um, so their layouts were not finished and their correlation not measured. None landed.
 
 A leaf by each group. Trial r5 hung every spare gate on its clock before the tree was built and tied it off
 again after, so as to leave a leaf with room by each group. The ungated leaves with room then passed 27.1 um
