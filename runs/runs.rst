@@ -679,3 +679,11 @@ failed on the wire-delay measure (21.2%) and the slack correlation at placement 
 ended with SIGNOFF PASS (30 passed, record 17 of 17, goals 4 of 4) in 670 s. Its final DEF is the same as
 trial ctsB's (SHA-256 ``d63768a9…fdd6353b8``). The release record gives the figures, and the excerpts are
 ``runs/release-1.3-make.txt`` and ``runs/release-1.3.txt``.
+
+
+ci-10
+~~~~~
+
+``.ci/run`` on a clean clone of commit 3829ad5, the release commit of release 1.3, in ``/work``, with an
+empty environment apart from ``PATH`` and ``PDK_ROOT``, passed in 5 minutes 51 seconds: the lock check at 3
+of 3, both equivalence proofs with the spares in, and the floorplan check with the pins and spare rules.

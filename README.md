@@ -16,7 +16,7 @@ The finished layout of run `release-1.3` (`make doc/layout.png`).
 Release 1.3 is a new base layout for the chip's next tape-out, after which a change to the block is to be
 metal-only. It is release 1.2's function built from the sources by the full flow, on release 1.1's outline,
 pins, floorplan, grid and clock plan, with 82 groups of spare cells by the control logic. Its release
-commit is the one titled "Record release 1.3", which records run `release-1.3`. What changed:
+commit is 3829ad5, which records run `release-1.3`. What changed:
 
 - Release 1.2's ECO is folded into the sources: `SCAN_BYTES` stands in the RTL, the model and the benches
   (commit a979aa2). The patches, the ECO configuration and the ECO's make rules left main; release 1.2
@@ -178,7 +178,8 @@ which `.ci/run` calls after installing what the tests import. It runs the model'
 generated test cases against their generator, an independent decode of every case, the unit
 testbenches, `signoff run signoff/pje.toml --only lock,design,bench,coverage,mutants`, and the flow
 through detailed placement, spares included, with the equivalence check, the early sign-off and the
-floorplan check (pins, chains, scan enable and the spare rules). CI on the release commit is recorded in `runs/runs.rst`.
+floorplan check (pins, chains, scan enable and the spare rules). On a clean clone of the release
+commit 3829ad5 with an empty environment it took 5 minutes 51 seconds (run `ci-10`).
 
 `make finish views` builds the layout, GDS, netlists, abstract, SPEF, SDC per mode and a timing model
 per corner under `build/pje/`. `make signoff` rebuilds them and runs the sign-off command, the project's
