@@ -687,3 +687,5 @@ ci-10
 ``.ci/run`` on a clean clone of commit 3829ad5, the release commit of release 1.3, in ``/work``, with an
 empty environment apart from ``PATH`` and ``PDK_ROOT``, passed in 5 minutes 51 seconds: the lock check at 3
 of 3, both equivalence proofs with the spares in, and the floorplan check with the pins and spare rules.
+
+The same on commit 256ae77, which names the release commit in the README, passed in 5 minutes 37 seconds.

@@ -37,7 +37,8 @@ From a clean checkout of fd49656, `make signoff SIGNOFF_FLAGS=--record THREADS=4
 `signoff run signoff/pje.toml --release` then gave SIGNOFF PASS with the record check at 17 of 17 and both
 goals met (run `release-1.3`; excerpts in `runs/release-1.3-make.txt` and `runs/release-1.3.txt`). The
 release commit adds those figures to `runs/signoff.csv`; the commits between fd49656 and it change only
-documents and records. A first release run at 2a67f8d failed the power goal (11.009 mW), which the clock tree
+documents, records, the open items in `signoff/pending` and the layout picture's default stage, none of
+which a stage reads. A first release run at 2a67f8d failed the power goal (11.009 mW), which the clock tree
 setting cured (release record).
 
 **The block is not signed off.** The sign-off command passes, but two targets of the requirements that it
