@@ -12,6 +12,10 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 # Layout: one script a stage, in OpenROAD's Tcl
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
+# The layout tool's own repair options for the scopes that the flow names
+LAYOUT_OPTIONS = tools/layout_options.tcl
+export LAYOUT_OPTIONS
+
 # Pictures: the open tool reads the DEF, since it cannot read the layout tool's database
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
 
