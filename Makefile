@@ -18,7 +18,7 @@ export DESIGN TOP THREADS TECH_DIR RUN_DIR SDC RTL_FILES MACROS
 TECH_FILES = $(addprefix $(TECH_DIR)/,tech.lef cells.lef slow.lib typ.lib fast.lib dont_use.txt \
 	layer_rc.tcl margins.tcl hold_cells.txt $(foreach macro,$(MACROS),$(macro).lef $(macro)_slow.lib $(macro)_typ.lib $(macro)_fast.lib))
 FLOW_LIB = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/plan.tcl flow/lib/spares.tcl \
-	flow/lib/spare_rules.tcl $(FLOW_TRIAL)
+	flow/lib/spare_rules.tcl $(LAYOUT_OPTIONS) $(FLOW_TRIAL)
 BLOCK_SETUP = flow/$(DESIGN)/setup.tcl
 
 .PHONY: measures pass_power ci model_test unit_test bench bench_signoff flow_ci early all tech synth floorplan place detail_place cts route finish signoff equivalence equivalence_synth \

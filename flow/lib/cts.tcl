@@ -66,9 +66,9 @@ report_clock_skew -digits 3
 # Repair slew and capacitance on the nets that the tree moved
 repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(cap_margin)
 
-# Repair setup
+# Repair setup within the block's scope for this stage
 set start [clock seconds]
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}[repair_options setup $::flow(cts_setup_scope)]
 puts "flow: setup repair took [expr {[clock seconds] - $start}] s"
 
 # Repair again the nets that rebuffering lengthened
@@ -79,7 +79,7 @@ repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(cap_margin)
 set hold_cells [get_lib_cells [read_list $tech/hold_cells.txt]]
 set start [clock seconds]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::flow(hold_margin) {*}$::flow(hold_options)
+repair_timing -hold -hold_margin $::flow(hold_margin) {*}[repair_options hold $::flow(hold_scope)]
 set_dont_use $hold_cells
 puts "flow: hold repair took [expr {[clock seconds] - $start}] s"
 

@@ -794,7 +794,7 @@ for {set round 1} {$round <= $::flow(eco_rounds)} {incr round} {
         repair_timing -setup -skip_pin_swap -skip_cell_moves
     }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $::flow(eco_hold_margin) -skip_cell_moves
+    repair_timing -hold -hold_margin $::flow(eco_hold_margin) {*}[repair_options moves held]
     set_dont_use $hold_cells
     puts "eco: round $round added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 

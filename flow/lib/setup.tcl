@@ -27,6 +27,22 @@ if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
     source $::env(FLOW_TRIAL)
 }
 
+# The layout tool's own options for each repair scope, from the hook that the make include names
+if {![info exists ::env(LAYOUT_OPTIONS)] || ![file readable $::env(LAYOUT_OPTIONS)]} {
+    puts "flow: the variable LAYOUT_OPTIONS does not name a readable file of repair options"
+    exit 1
+}
+source $::env(LAYOUT_OPTIONS)
+
+# The options of one repair scope: KIND is setup, hold or moves, SCOPE a name that the hook defines
+proc repair_options {kind scope} {
+    if {![info exists ::flow_tool_options($kind.$scope)]} {
+        puts "flow: the repair options hold no $kind scope \"$scope\""
+        exit 1
+    }
+    return $::flow_tool_options($kind.$scope)
+}
+
 if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
     set ::flow(sdc) $::env(SDC)
 }

@@ -53,10 +53,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
         repair_design -slew_margin 10
     }
     if {$setup_slack < 0} {
-        repair_timing -setup -skip_pin_swap -skip_cell_moves
+        repair_timing -setup -skip_pin_swap {*}[repair_options moves held]
     }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$::flow(hold_options)
+    repair_timing -hold -hold_margin $hold_margin {*}[repair_options moves held] \
+        {*}[repair_options hold $::flow(hold_scope)]
     set_dont_use $hold_cells
 
     # Place the new and resized cells, holding the others where they are

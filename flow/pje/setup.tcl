@@ -120,11 +120,21 @@ set ::flow(cts_options) {-buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g
 # the fast corner's hold 0.018 ns above the ECO's extracted view on release 1.0, so the ECO aims at 0.03 ns.
 set ::flow(hold_margin) 0.08
 set ::flow(eco_hold_margin) 0.03
-# Hold repair pads only the ends that miss its margin
+# Hold repair pads only the ends that miss its margin (scope missed_only, see proc repair_options)
 # Without this the layout tool's repair also pads ends that meet the margin narrowly. Trial r4 took 805 hold
 # buffers at the ECO stage for 19 ends that missed, and 20 with it (trial holda), 6,000 um2 less, with the
 # ECO's worst hold slack at 0.034 ns.
-set ::flow(hold_options) {-hold_missed_only}
+set ::flow(hold_scope) missed_only
+
+# Setup repair after the clock tree sizes cells and neither puts in nor takes out buffers (scope sizes_only)
+# With every move free (scope all), the repair of release 1.3's layout took out 1,032 buffers and put in 873,
+# on paths that met, for area. It rebuilt the buffer trees of the sequencer's configuration registers
+# (cfg_al, cfg_dc, cfg_refine) into chains of sg13g2_buf_1, which took their paths into u_block_buf from 15
+# cells and 3.6 ns at placement to 28 cells and 5.6 ns after the tree, so that placement's estimate, which
+# cannot foresee that, was 1.055 ns optimistic on them (the slack trace in the release 1.4 record). Only 4
+# ends missed at that point, at clock gates' enables. Repair of the failing paths alone (scope failing)
+# changed nothing and left them 0.556 ns short (trial fc1).
+set ::flow(cts_setup_scope) sizes_only
 
 # Clock and reset plans
 # The gate leads are the medians of the 84 gates of the routed block of commit deb0845, by the levels of
