@@ -21,7 +21,7 @@ FLOW_LIB = flow/lib/setup.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/pla
 	flow/lib/spare_rules.tcl $(LAYOUT_OPTIONS) $(FLOW_TRIAL)
 BLOCK_SETUP = flow/$(DESIGN)/setup.tcl
 
-.PHONY: measures pass_power ci model_test unit_test bench bench_signoff flow_ci early all tech synth floorplan place detail_place cts route finish signoff equivalence equivalence_synth \
+.PHONY: measures slack_trace pass_power ci model_test unit_test bench bench_signoff flow_ci early all tech synth floorplan place detail_place cts route finish signoff equivalence equivalence_synth \
 	equivalence_place check_floorplan pictures versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -172,6 +172,17 @@ signoff: finish views
 	$(MAKE) check_views || status=1; \
 	echo "make: signoff status $$status"; \
 	exit $$status
+
+# Trace, stage by stage, the setup paths of the endpoints where the slack correlation measure found placement
+# most optimistic; reads the tables that make measures left
+TRACE_DIR ?= $(RUN_DIR)/slack_trace
+TRACE_COUNT ?= 12
+TRACE_MODE ?= func
+slack_trace:
+	@mkdir -p $(TRACE_DIR)
+	$(PYTHON) scripts/slack_trace.py --pick $(TRACE_COUNT) $(RUN_DIR)/measures $(TRACE_MODE) > $(TRACE_DIR)/endpoints.txt
+	PNR_RUN="$(PNR_RUN)" PYTHON=$(PYTHON) sh scripts/slack_trace.sh $(RUN_DIR) $(TECH_DIR) $(TRACE_DIR)/endpoints.txt \
+		$(TRACE_DIR) $(TRACE_MODE)
 
 # The project's own checks on the finished layout
 measures: finish
