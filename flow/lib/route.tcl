@@ -76,7 +76,7 @@ proc clocks_missing_goals {} {
 if {[llength [clocks_missing_goals]]} {
     set start [clock seconds]
     global_route -start_incremental
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap {*}[repair_options setup $::flow(groute_setup_scope)]
     repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(cap_margin)
     detailed_placement
     global_connect

@@ -135,6 +135,14 @@ set ::flow(hold_scope) missed_only
 # ends missed at that point, at clock gates' enables. Repair of the failing paths alone (scope failing)
 # changed nothing and left them 0.556 ns short (trial fc1).
 set ::flow(cts_setup_scope) sizes_only
+# The round of setup repair on the global routes, which runs only when a clock misses its goal there, keeps
+# the same scope. In trial fc1, whose tree stage left four ends missing, that round took out 450 buffers and
+# put in 608 with every move free, and the estimate after the tree was then 0.421 ns optimistic on block
+# buffer registers behind the rebuilt trees. Sizing alone may not reach the goal there: with the tree stage
+# held to failing paths as well (trial fc2) it sized 1,556 cells and left -0.467 ns against -0.360 ns, and the
+# flow stopped before detailed routing, as it does on any missed goal. With the tree stage's sizing the round
+# does not run on this block (trials fx1 and fx2, the same layout).
+set ::flow(groute_setup_scope) sizes_only
 
 # Clock and reset plans
 # The gate leads are the medians of the 84 gates of the routed block of commit deb0845, by the levels of
