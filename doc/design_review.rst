@@ -455,3 +455,8 @@ MUX2 into ``u_classify.run_base[5]``           9     23 and 17 um               
 Same from a group 100 um away                  10    112 and 102 um                          0.98 to 0.37 ns
 MUX2 into ``u_ahb_slave.ahb_hrdata[5]``        46    41 and 46 um                            7.77 to 7.49 ns
 ============================================== ===== ======================================= ===========================================
+
+Release 1.4 changed only the setup repair after the clock tree (release 1.4 record). It builds the same trees
+on the same placement, every spare rule held at the same figures (the ungated leaves with room within 296.6
+um of every spare gate), and no review was held for it. R2, R9 and R11 stand as above, and the changes in the
+table were not timed again on release 1.4's layout.

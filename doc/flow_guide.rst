@@ -265,11 +265,16 @@ The variables of ``setup.tcl`` are these. The values are those of this block.
      - Clock gate masters, clock pin and test enable pin, and the lead in ns that a gate's clock pin takes over
        its registers while the clocks are ideal, for subtrees of one, two and three or more levels
      - ``sg13g2_*lgcp*``, ``CLK``, ``SCE``, ``0.39 0.60 0.66``
-   * - ``hold_margin``, ``eco_hold_margin``, ``hold_options``
+   * - ``hold_margin``, ``eco_hold_margin``, ``hold_scope``
      - clock tree, ECO
      - Hold slack in ns that hold repair aims at on estimated wires after the tree, and on extracted wires
-       in the ECO, and further options of hold repair (see `Hold margins`_)
-     - 0.08, 0.03, ``-hold_missed_only``
+       in the ECO, and which ends hold repair pads (see `Hold margins`_)
+     - 0.08, 0.03, ``missed_only``
+   * - ``cts_setup_scope``, ``groute_setup_scope``
+     - clock tree, routing
+     - What the setup repair after the tree, and the round on the global routes when a clock misses its goal
+       there, may change (see `Setup repair after the tree`_)
+     - ``sizes_only``, ``sizes_only``
    * - ``spare_kinds``, ``spare_clock_gate``, ``spare_diode``, ``spare_tie``
      - placement, spare rules
      - Kind name, cell and count of each spare in a group, the kind that clocks the group's flops, the
@@ -589,8 +594,9 @@ show a miss. At 0.15 ns the stage put in 2,279 hold cells (margins-D), against 6
 at 0.03 ns, since sign-off read the worst hold at the fast corner 0.018 ns above the ECO's own extracted
 view on release 1.0 (0.105 against 0.087 ns).
 
-Both repairs run with ``-hold_missed_only``, so that only the ends under the margin are padded. Without it
-the layout tool also pads ends that meet the margin narrowly: on trial r4 of release 1.3 the ECO put in 805
+Both repairs run with the hold scope ``missed_only``, so that only the ends under the margin are padded
+(the layout tool's option for each scope is in ``tools/README.rst``). Without it the layout tool also pads
+ends that meet the margin narrowly: on trial r4 of release 1.3 the ECO put in 805
 hold buffers for 19 ends that missed, and with it 20 (trial holda), about 6,000 um2 less.
 
 On measures-4 every one of the 1,000 worst endpoints is timed by a clock, since each scan port is now timed
@@ -600,6 +606,23 @@ buffer's clock gate enable 0.384 ns and two DC predictor bits 0.316 and 0.308 ns
 clock tree, which placement takes as ideal. A placement margin of 1.07 ns would cover them, at a cost on
 every other path. The measures-4 record of the runs table and the slack correlation record give
 the figures.
+
+Setup repair after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the trees are built, a few ends miss setup, mostly clock gates' enables whose gate the tree clocks
+early. The setup repair there runs with the scope ``::flow(cts_setup_scope)``, ``sizes_only``: it sizes cells
+and neither puts in nor takes out buffers, so that the buffer trees that placement timed are the ones that
+are routed. With every move free (scope ``all``, up to release 1.3) the repair also rebuilt buffer trees on
+paths that met, for area: on release 1.3's layout it took out 1,032 buffers and put in 873, the trees of the
+sequencer's configuration registers became chains of the smallest buffer, and placement's estimate was 1.055
+ns optimistic on nine endpoints behind them. With ``sizes_only`` release 1.4 reads 0.019 ns at placement, at a
+cost of about 4,000 um2 of cells and 0.36 ns of routed setup slack (release 1.4 record, with the trace).
+Repair of the failing paths alone (scope ``failing``) changed nothing on this block. The round of setup
+repair on the global routes, which runs only when a clock misses its goal there, takes
+``::flow(groute_setup_scope)``, also ``sizes_only``: with every move free it made the same rebuild one stage
+later (trial fc1). Where sizing alone cannot reach the goal, the flow stops before detailed routing (trial
+fc2). The scopes' options are in ``tools/README.rst``.
 
 Hold before routing is estimated with the same slow-corner capacitance at the fast corner, where the
 extracted view reads 12% down, so hold looks somewhat better before routing than after. The ECO repairs hold

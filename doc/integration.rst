@@ -10,6 +10,34 @@ from that run. The clock, reset and insertion delay figures come from release 1.
 b975a92) and were not measured again on release 1.1, so take the insertion delays from the release 1.1
 models, which carry them.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's base layout with the slack correlation at placement met again. Up to detailed
+placement it is release 1.3 bit for bit (the same placement database), and ``scripts/compare_base.py`` finds
+its outline, pins, supply grid, SRAM places and the 1,722 spare cells and ties the same as release 1.3's in
+the final DEF. The clock tree stage's setup repair now only sizes cells, so the logic after the tree differs.
+For integration the following changed:
+
+* Every hand-off view is new, since cells inside the outline were sized and routed anew: take the netlists,
+  abstract, parasitics and timing models of release 1.4. The abstract's pins are release 1.1's, as before.
+  The next metal-only change is to be made on release 1.4's routed database.
+* The register map, the scan chains (the same ``3_place.chains``) and the spare groups are release 1.3's.
+* The clock trees are built the same way. The views sessions of run release-1.4 report these rising
+  insertion delays, over every sink with the SRAM clock pins:
+
+  ====== =============== =============== ===============
+  Clock  Slow (ns)       Typical (ns)    Fast (ns)
+  ====== =============== =============== ===============
+  clk    1.655 to 2.182  1.032 to 1.370  0.681 to 0.934
+  hclk   1.897 to 2.159  1.170 to 1.345  0.772 to 0.897
+  ====== =============== =============== ===============
+
+  Balance your tree to the release 1.4 models, which carry them.
+* The block's worst setup slack inside is smaller (+1.023 ns against +1.384 ns, at the enables of the block
+  buffer's clock gates); the ports' budgets are unchanged. The timing, drop and power figures of release 1.4
+  are in the README's table against release 1.3.
+
 Release 1.3
 -----------
 

@@ -689,3 +689,38 @@ empty environment apart from ``PATH`` and ``PDK_ROOT``, passed in 5 minutes 51 s
 of 3, both equivalence proofs with the spares in, and the floorplan check with the pins and spare rules.
 
 The same on commit 256ae77, which names the release commit in the README, passed in 5 minutes 37 seconds.
+
+
+base14, fc1, q1, q2, q4, q1f, q4f, fx1, fx2, fc2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial runs of release 1.4's fix to the slack correlation, of commit c11665f's flow with the tree stage's
+setup repair scope that each names (fx2 and fc2 of commit 21539f3's), with 4 threads in run folders of their
+own. base14, fc1, q1f, q4f and fx1 are full flow runs from synthesis with ``make measures`` and the sign-off
+command's power check; fx2 is a full flow run without them, and fc2 stopped at global route; q1, q2 and q4
+ran the clock tree stage alone on fc1's placement and were timed at placement and after the tree. The
+release 1.4 record gives each with its figures. base14 (scope ``all``) repeated release 1.3's final DEF bit
+for bit, and fx2 repeated fx1's.
+
+
+release-1.4
+~~~~~~~~~~~
+
+Release 1.4 was made from a clean clone of commit 32c5f99 in ``/work``. ``make signoff
+SIGNOFF_FLAGS=--record THREADS=4`` built the layout, ran the sign-off command, ``make measures`` and ``make
+check_views`` in 2,080 s. The sign-off command ended with SIGNOFF PASS (29 passed), and ``make measures``
+failed only on the wire-delay measure (21.3%), listed in ``signoff/pending``; the slack correlation passed
+(0.019 ns at placement, -0.002 ns after the tree), so ``make signoff`` ended with status 1. ``signoff run
+signoff/pje.toml --release`` then ended with SIGNOFF PASS (30 passed, record 17 of 17, goals 4 of 4) in 621 s.
+Its final DEF is trial fx1's (SHA-256 ``775c619f…ba22d0aef``). A first run of commit a7f473d in
+``/var/cache`` gave the same layout but could not run the lock check there, and a second in ``/work`` was
+stopped for commit 21539f3 (release 1.4 record). The excerpts are ``runs/release-1.4-make.txt`` and
+``runs/release-1.4.txt``.
+
+
+ci-11, ci-12
+~~~~~~~~~~~~
+
+``.ci/run`` on clean clones in ``/work``, with an empty environment apart from ``PATH`` and ``PDK_ROOT``: on
+commit a7f473d (the tree stage's repair held to sizing, and ``make slack_trace``) it passed in 6 minutes 55
+seconds, and on commit 32c5f99, release 1.4's build commit, in 5 minutes 25 seconds.

@@ -432,6 +432,17 @@ the margin of 1.45 ns was set on lead5, and the estimate after detailed placemen
 ``clk`` against the flow's goal of -0.485 ns, which the flow reports as missed. A lower margin was not tried
 on the closing flow.
 
+Releases 1.3 and 1.4
+--------------------
+
+On release 1.3's layout (run release-1.3) the estimate at placement was 1.055 ns optimistic on 9 endpoints in
+``u_block_buf``, and 0.188 ns after the tree. ``make slack_trace`` followed those paths stage by stage: the
+clock tree stage's setup repair, with every move free, rebuilt the buffer trees of the sequencer's
+configuration registers into chains of the smallest buffers for area, on paths that met, after placement had
+timed them. Release 1.4 limits that repair to sizing, and run release-1.4 reads 0.019 ns at placement and
+-0.002 ns after the tree in the functional mode, and -0.198 and -0.054 ns in the shift mode. The release 1.4
+record gives the trace, the trials and their power and area.
+
 Not checked
 -----------
 

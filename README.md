@@ -9,14 +9,67 @@ at 103 MHz with ten SRAM macros.
 
 ![Finished layout](doc/layout.png)
 
-The finished layout of run `release-1.3` (`make doc/layout.png`).
+The finished layout of run `release-1.4` (`make doc/layout.png`).
+
+## Release 1.4
+
+Release 1.4 is release 1.3's base layout with the slack correlation at placement met again. Its build
+commit is 32c5f99, from which run `release-1.4` was made, and its release commit is the one that adds that
+run's figures to `runs/signoff.csv`. What changed:
+
+- The trace first (`make slack_trace`, release 1.4 record `runs/release_1_4.rst`): release 1.3's nine
+  over-limit endpoints all start at configuration registers of the sequencer (`cfg_al`, `cfg_dc`) whose
+  values fan out to hundreds of block buffer registers. The clock tree stage's setup repair, run with every
+  move free while only 4 ends failed, took out 1,032 buffers and put in 873 on paths that met, for area, and
+  restrung those trees into chains of the smallest buffers: the worst path grew from 15 cells and 3.6 ns at
+  placement to 28 cells and 5.6 ns after the tree. The spare step, the tie cells and the routing stages were
+  ruled out by the same figures; the gated launch branch adds 0.156 ns.
+- The fix (c11665f): that repair now sizes cells alone and neither puts in nor takes out buffers, so the trees
+  that placement times are the ones that are routed (flow guide, section Setup repair after the tree). The
+  round of setup repair on the global routes, which runs only when a clock misses its goal there, is held to
+  sizing too (21539f3); it does not run on this layout. The layout tool's own options for each repair scope
+  moved into `tools/layout_options.tcl` (4572b64).
+- Nothing before the tree changed: the placement database is release 1.3's bit for bit, and the outline,
+  pins, grid, SRAM places and spare cells of the final DEF are release 1.3's (`scripts/compare_base.py`).
+
+From a clean checkout of 32c5f99, `make signoff SIGNOFF_FLAGS=--record THREADS=4` gave SIGNOFF PASS, and
+`signoff run signoff/pje.toml --release` then gave SIGNOFF PASS with the record check at 17 of 17 and both
+goals met (run `release-1.4`; excerpts in `runs/release-1.4-make.txt` and `runs/release-1.4.txt`). `make
+measures` passed every measure but the wire-delay correlation.
+
+**The block is not signed off.** The sign-off command passes, and of the requirements' targets that it does
+not measure only the wire-delay correlation is missed, as in every release, at 21.3% of the long nets
+within 10% on the worst layer (`signoff/pending`). The slack correlation is met at placement and after the
+tree in both modes (worst 0.019 ns in the functional mode, against 0.291 ns). Every other check of `make
+measures` and `make check_views` passes.
+
+### Release 1.4 against release 1.3
+
+| Figure | Release 1.3 | Release 1.4 | Run |
+|---|---|---|---|
+| Cells at synthesis (sign-off's count) | 31,201 | 31,201 | release-1.3, release-1.4 |
+| Registers | 6,484, and 82 unused spare flops | 6,484, and 82 unused spare flops | release-1.3, release-1.4 |
+| Spare cells with their ties (flow's count) | 82 groups, 1,394 spares and 328 ties, 21,871 um2 | the same cells in the same places | release-1.3, release-1.4 |
+| Worst setup slack (sign-off, func, slow) | +1.384 ns, bank 3's read data into its register | +1.023 ns, the block buffer's hold gate enable | release-1.3, release-1.4 |
+| Worst hold slack (sign-off, fast) | +0.044 ns, histogram write data into its SRAM | +0.047 ns, input write data into bank 2's SRAM | release-1.3, release-1.4 |
+| Power, bench workload, typical corner | 10.333 mW | 10.358 mW (goal: at most 11.0) | release-1.3, release-1.4 |
+| Standard-cell area without fill | 757,100 um2 | 761,152 um2 (goal: at most 762,000) | release-1.3, release-1.4 |
+| Utilization, cells over the core less the macros | 53.3%, 51.7% without the spares | 53.6%, 52.0% without the spares | release-1.3, release-1.4 |
+| Static IR drop, VDD and VSS | 0.064%, 0.038% | 0.066%, 0.043% | release-1.3, release-1.4 |
+| Wire-delay correlation, worst layer at global route | 21.2% within 10% (target 90%) | 21.3% within 10% (target 90%) | release-1.3, release-1.4 |
+| Slack correlation, worst optimism of the estimate | 1.055 ns at placement on 9 endpoints (limit 0.291), 0.188 ns after the tree | 0.019 ns at placement, -0.002 ns after the tree (func); -0.198 and -0.054 ns (shift) | release-1.3, release-1.4 |
+| Scan chains, shift simulation | 16 of 16 pass, at most 418 flops, spare flops off the chains | 16 of 16 pass, at most 418 flops, spare flops off the chains | release-1.3, release-1.4 |
+| Coverage, lines and branches | 99.92%, 98.80% | 99.92%, 98.80% | release-1.3, release-1.4 |
+| Mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release-1.3, release-1.4 |
+| Hand-off views against the block | 0 misses, closest 47.1 ps inside | 0 misses, closest 46.2 ps inside | release-1.3, release-1.4 |
+| Pins, outline, macros, grid | release 1.1's (compared with a build of 3d94760) | release 1.3's (`scripts/compare_base.py` on the final DEFs) | release-1.3, release-1.4 |
 
 ## Release 1.3
 
 Release 1.3 is a new base layout for the chip's next tape-out, after which a change to the block is to be
 metal-only. It is release 1.2's function built from the sources by the full flow, on release 1.1's outline,
 pins, floorplan, grid and clock plan, with 82 groups of spare cells by the control logic. Its release
-commit is 3829ad5, which records run `release-1.3`. What changed:
+commit is 3829ad5, which records run `release-1.3`; build it from that commit. What changed:
 
 - Release 1.2's ECO is folded into the sources: `SCAN_BYTES` stands in the RTL, the model and the benches
   (commit a979aa2). The patches, the ECO configuration and the ECO's make rules left main; release 1.2
@@ -50,7 +103,7 @@ check_views` passes.
 ![Spare groups and the control registers](doc/spares.png)
 
 The spare cells in green and the control registers that they serve in yellow, on the finished layout of run
-`release-1.3` (`make doc/spares.png`).
+`release-1.4` (`make doc/spares.png`).
 
 ### Release 1.3 against release 1.2
 
@@ -142,29 +195,29 @@ review or a failing test, named in its commit. Release 1.1 changes no RTL. Relea
 
 ## Targets and results
 
-The table gives release 1.3's layout, from run `release-1.3`: a clean clone of commit fd49656, built and
+The table gives release 1.4's layout, from run `release-1.4`: a clean clone of commit 32c5f99, built and
 signed off with `make signoff SIGNOFF_FLAGS=--record THREADS=4`, which ran the sign-off command, `make
 measures` and `make check_views`, then checked with `signoff run signoff/pje.toml --release` (figures in
 `runs/signoff.csv`).
 
-| Target | Specification | Measured (release-1.3) | State |
+| Target | Specification | Measured (release-1.4) | State |
 |---|---|---|---|
-| Setup, every mode and corner, extracted, 5% OCV, 3% uncertainty | slack >= 0 | +1.384 ns (func, slow) | met |
-| Hold, every mode, slow and fast, 50 ps uncertainty | slack >= 0 | +0.044 ns (fast) | met |
+| Setup, every mode and corner, extracted, 5% OCV, 3% uncertainty | slack >= 0 | +1.023 ns (func, slow) | met |
+| Hold, every mode, slow and fast, 50 ps uncertainty | slack >= 0 | +0.047 ns (fast) | met |
 | Slew, capacitance, fanout | Liberty's and 1 ns | electrical check passes, scan enable included | met |
 | Port budgets from the mean clock arrival | 3.4, 3.9, 6.3 ns | sdc and constrained checks pass | met |
-| Static IR drop per rail | 3% | 0.064% VDD, 0.038% VSS, supplies ideal at the TopMetal1 pins | met |
+| Static IR drop per rail | 3% | 0.066% VDD, 0.043% VSS, supplies ideal at the TopMetal1 pins | met |
 | Outline | die at most 3,750,000 um2 | 3,743,528 um2 (3868.56 x 967.68 um), release 1.1's | met |
 | Starting utilization | 46% | 45.3% | met |
 | Size | about 31,000 cells | 31,201 at synthesis | met |
 | Script cycles, ten scans, both passes | under 40,000 | 18,357 (pauses between passes 34,708) | met |
-| Wire-delay correlation | 90% of nets over 200 um within 10%, per layer | 21.2% on the worst layer at global route | **missed** |
-| Slack correlation, 1,000 worst endpoints, both modes | no more optimistic than routed by 0.291 ns | 0.188 ns after the tree; 1.055 ns at placement on 9 endpoints | **missed** |
+| Wire-delay correlation | 90% of nets over 200 um within 10%, per layer | 21.3% on the worst layer at global route | **missed** |
+| Slack correlation, 1,000 worst endpoints, both modes | no more optimistic than routed by 0.291 ns | 0.019 ns at placement, -0.002 ns after the tree (func); -0.198, -0.054 ns (shift) | met |
 | DRC, LVS, antennas | clean | clean | met |
 | Coverage | 90% of lines and branches | 99.92% lines, 98.80% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | met |
 | Scan | every flop on a chain of at most 600 | 16 chains of at most 418, shift simulation passes on all 16; the 82 unused spare flops are off the chains by plan | met |
-| Hand-off views | agree with the block | timing within 5% or 50 ps, closest 47.1 ps inside | met |
+| Hand-off views | agree with the block | timing within 5% or 50 ps, closest 46.2 ps inside | met |
 
 The locked size limit, `cells = 62000`, is twice the requirements' estimate of about 31,000 cells.
 The design is judged here against the requirements' figure.
@@ -179,18 +232,19 @@ which `.ci/run` calls after installing what the tests import. It runs the model'
 generated test cases against their generator, an independent decode of every case, the unit
 testbenches, `signoff run signoff/pje.toml --only lock,design,bench,coverage,mutants`, and the flow
 through detailed placement, spares included, with the equivalence check, the early sign-off and the
-floorplan check (pins, chains, scan enable and the spare rules). On a clean clone of the release
-commit 3829ad5 with an empty environment it took 5 minutes 51 seconds (run `ci-10`).
+floorplan check (pins, chains, scan enable and the spare rules). On a clean clone of release 1.4's build
+commit 32c5f99 with an empty environment it took 5 minutes 25 seconds (run `ci-12`).
 
 `make finish views` builds the layout, GDS, netlists, abstract, SPEF, SDC per mode and a timing model
 per corner under `build/pje/`. `make signoff` rebuilds them and runs the sign-off command, the project's
 own checks (`make measures`: the four-state reset check, the scan shift simulation, the wire-delay,
 slack and hold correlations, the channel use and the floorplan check) and the views check (`make
 check_views`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make bench` runs the top-level
-testbench. A clean `make signoff THREADS=4` took 35 minutes in run `release-1.3`, the flow about 5 of
-them and the sign-off command's DRC about 30, and `signoff run --release` 11 more. `make
-doc/spares.png` draws the spare groups, and `make pass_power` gives the power of each pass and pause of
-the workload.
+testbench. A clean `make signoff THREADS=4` took 35 minutes in run `release-1.4`, the flow about 5 of
+them and the sign-off command's DRC most of the rest, and `signoff run --release` 10 more. After
+`make measures`, `make slack_trace` traces the setup paths where placement's estimate was most optimistic,
+stage by stage, into `build/pje/slack_trace/trace.txt`. `make doc/spares.png` draws the spare groups, and
+`make pass_power` gives the power of each pass and pause of the workload.
 
 Make `build/` a link to a folder outside the checkout if you want runs to survive a clean.
 
@@ -205,22 +259,26 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
 
 ## Known weaknesses
 
-- Release 1.3: the slack correlation is missed at placement on 9 of the 1,000 worst endpoints (up to
-  1.055 ns optimistic, against 0.291 ns), all in `u_block_buf` behind long buffered nets from the
-  sequencer. The clock tree stage's repair sized down an inverter of the worst path after the estimate,
-  and those paths keep 2.5 ns of routed slack. After the tree the estimate is within 0.188 ns. The first
-  release run, with `sg13g2_buf_16` in the tree, met it (0.150 ns) but missed the power goal (`signoff/pending`,
-  release 1.3 record).
-- Release 1.3: the worst hold slack is +0.044 ns (release 1.2: +0.085 ns), since hold repair now pads
-  only the ends that miss its margin of 0.03 ns.
-- Release 1.3: the rule for a used spare flop's clock is by distance alone. Ungated clock nets with room
+- Release 1.4: the clock tree stage's setup repair no longer recovers area by rebuilding buffer trees, so
+  the cell area is 848 um2 within its goal of 762,000 um2 (release 1.3: 4,900), and the trials of the fix
+  came out between 759,994 and 761,337 um2 (release 1.4 record). A change of the sources can take it over.
+- Release 1.4: the worst routed setup slack is +1.023 ns (release 1.3: +1.384 ns), at the enables of the block
+  buffer's clock gates, which the tree clocks early; sizing alone repaired them at the tree stage.
+- Release 1.4: the setup repair on the global routes now only sizes cells. Where that leaves a clock short
+  of its goal there, the flow stops before detailed routing (trial fc2), where before it rebuilt buffer trees
+  and went on (trial fc1). It does not run on this layout.
+- Release 1.4: placement times registers behind a clock gate at the ideal edge, while the tree delivers the
+  sequencer's gated branch about 0.2 ns after the block buffer's ungated registers (0.156 ns net of
+  reconvergence on release 1.3's worst path). It stays within the slack correlation's limit, but it is a
+  term of the estimate that no margin models (release 1.4 record).
+- Releases 1.3 and 1.4: the worst hold slack is +0.044 and +0.047 ns (release 1.2: +0.085 ns), since hold
+  repair pads only the ends that miss its margin of 0.03 ns.
+- Releases 1.3 and 1.4: the rule for a used spare flop's clock is by distance alone. Ungated clock nets with room
   lie up to 297 um from a spare gate (limit 300 um), and a spare clocked there runs early against the
   registers that it serves, which costs hold on the paths out of it (design review, R2). Trials with
-  other tree settings put one gate 319 to 328 um from such a net. No metal-only change was made on this
-  layout yet; the review's changes were timed in memory on a trial layout.
-- Release 1.3: the cell area is 4,900 um2 within its goal. The trials on the way, under the settings then
-  in force, came out between 752,707 and 768,701 um2 (spare cell record), so a change of the sources can
-  take it over.
+  other tree settings put one gate 319 to 328 um from such a net. Release 1.4 builds the same trees and the
+  rule holds at 296.6 um. No metal-only change was made on either layout yet; the review's changes were
+  timed in memory on a trial layout of release 1.3.
 - The top-level bench checks a `SCAN_BYTES` read only between the bounds that the interface gives, so a
   count one edge early or late passes it. The AHB slave's unit bench checks each read at the edge where
   the core takes it and catches both, but the sign-off's mutant runs use the top-level bench alone
@@ -261,6 +319,8 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
 | `doc/flow_guide.rst` | the flow as a user guide for the next block: stages, files, variables, RC per layer, stage margins |
 | `doc/design_review.rst` | review findings and their state |
 | `runs/runs.rst` | the table of runs and a record of each that decided something |
+| `runs/release_1_4.rst` | release 1.4 record: the slack trace, the cause and the fix, the trials with power and area, the release run |
+| `runs/slack_trace_*.txt` | the slack traces of releases 1.1, 1.3 and 1.4 and of trial sd, as `make slack_trace` wrote them |
 | `runs/release_1_3.rst` | release 1.3 record: the count's adder, the pins, the release runs, figures against release 1.2 |
 | `runs/spares_1_3.rst` | spare cell record: the trials of the spare step and the settings around it |
 
