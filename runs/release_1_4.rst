@@ -2,7 +2,7 @@ Release 1.4 record
 ==================
 
 Release 1.4 is release 1.3's base layout with the slack correlation at placement met again. The
-requirements (section Closure margins) ask that slack at placement and after the clock tree, margins
+requirements' targets ask that slack at placement and after the clock tree, margins
 included, be no more optimistic than routed, extracted slack by more than 3% of the period, 0.291 ns in the
 functional mode, on the 1,000 worst routed endpoints. Run release-1.3 read 1.055 ns at placement on 9
 endpoints in ``u_block_buf``. This record gives the trace of those paths, the cause that it shows, the fix,
@@ -51,7 +51,7 @@ Endpoint (``u_block_buf.``)         Worst routed path from        Placement  Rou
 
 "Cells, new" gives the cells of the routed path and how many of them the placement path from the same
 startpoint did not pass. Every one starts at a configuration register of the sequencer, whose value fans out
-to several hundred registers of the block buffer through a tree of buffers and inverters.
+to many registers of the block buffer through a tree of buffers and inverters.
 
 The worst, ``t_data[189]`` from ``cfg_al[0]``, term by term (ns):
 
@@ -73,20 +73,21 @@ Cells on the path              15         28         28
 Nets' half-perimeter, um       4,072      3,940      3,940 (4,625 routed)
 ============================== ========== ========== ========
 
-From placement to the tree the slack falls by 1.408 ns although the margin falls by 0.690 ns, so the path
-lost 2.098 ns: 1.930 ns in the data path, 0.156 ns in the clocks (launch 0.229 ns after capture, less 0.073
-ns of reconvergence), 0.039 ns in clock to output, and 0.028 ns came back in setup time. From the tree to the
-routed layout it loses 0.034 ns more, with the margin of 0.36 ns gone: after the tree the estimate tracks the
-routed path. The cell table shows what changed in the data path: 16 of the 28 routed cells were not on the
-placement path, although all 16 stood in the placement database on other branches of the same trees (buffers
-of placement's repair and of synthesis), 3 of its cells (``rebuffer9633``, ``rebuffer9500``, ``rebuffer9501``) are no longer on it, five
-were resized (``rebuffer12028`` from ``sg13g2_inv_8`` to ``sg13g2_inv_4``, which release 1.3's record named,
-and four up), and ``rebuffer9755`` moved from x = 548 to x = 1,449 um. Between ``x`` = 447 and 492 um the new
-path runs through 13 ``sg13g2_buf_1`` and ``sg13g2_buf_2`` in a row, each driving two to four pins, about
-0.13 ns apiece. The tree and routed paths hold the same 28 cells with the same sizes, so routing and the ECO
-changed nothing on it. ``block_data[603]`` from ``cfg_dc`` is the same in kind: after the tree its net runs as a
-chain of 12 buffers across the band from x = 2,822 to 78 um, each stop 80 to 140 um from the last and
-driving 5 to 9 pins, in place of the 19 cells of the placement path.
+From placement to the tree the slack falls by 1.408 ns although the margin falls by 0.690 ns, so the path lost
+2.098 ns: 1.930 ns in the data path, 0.156 ns in the clocks (launch 0.229 ns after capture, less 0.073 ns of
+reconvergence), 0.039 ns in clock to output, and 0.028 ns came back in setup time. From the tree to the routed
+layout it loses 0.034 ns more, with the margin of 0.36 ns gone: after the tree the estimate tracks the routed
+path. The cell table shows what changed in the data path: 16 of the 28 routed cells were not on the placement
+path, although all 16 stood in the placement database on other branches of the same trees (buffers of
+placement's repair and of synthesis), 3 of its cells (``rebuffer9633``, ``rebuffer9500``, ``rebuffer9501``)
+are no longer on it, five were resized (``rebuffer12028`` from ``sg13g2_inv_8`` to ``sg13g2_inv_4``, which
+release 1.3's record named, and four up), and ``rebuffer9755`` moved from x = 548 to x = 1,449 um. Between x =
+413 and 492 um the new path runs through 13 buffers in a row, 11 ``sg13g2_buf_1`` that each drive two to four
+pins, about 0.13 ns apiece, and two ``sg13g2_buf_2`` that drive eight and nine. The tree and routed paths hold
+the same 28 cells with the same sizes, so routing and the ECO changed nothing on it. ``block_data[603]`` from
+``cfg_dc`` is the same in kind: after the tree its net runs as a chain of 12 buffers across the band from x =
+2,822 to 78 um, each stop 80 to 140 um from the last and driving 5 to 9 pins, in place of the 19 cells of the
+placement path.
 
 The candidates, ruled in or out by these figures:
 
@@ -102,9 +103,9 @@ The spare step, after placement's repair     out       The groups are placed ins
                                                        913 um at the tree stage, by its repair.
 Placement repair's buffers, and what         in        They are what the tree stage rebuilt. It took 3 of
 later stages did with them                             them off the worst path, strung 16 cells from
-                                                       other branches of the same trees
-                                                       into it, sized 5 and moved 8. Routing and the ECO
-                                                       changed none of it.
+                                                       other branches of the same trees into it, sized 5
+                                                       and moved 8. Routing and the ECO changed none of
+                                                       it.
 Arrival at the gated launch branch against   in, in    ``cfg_*`` are clocked behind ``clockgate$_53``; the
 the ideal arrival that placement plans       part      launch comes 0.229 ns after the ungated capture
                                                        register, 0.156 ns net of reconvergence, where
@@ -132,11 +133,11 @@ from 15 cells and 3.67 ns at placement to 27 cells and 5.70 ns routed (21 of the
 With sizing down barred, the repair bought its area by rebuffering alone.
 
 Release 1.1's layout, traced on the same endpoints, was pessimistic on every one, by 0.647 to 1.235 ns. Its
-tree stage's repair also took out 764 buffers and put in 572, but not on these nets: the worst paths into
-them (from ``u_bank3.rd_data[32]``, ``cfg_refine`` and others) kept every cell from placement to routing on
-10 of the 12 (12 to 18 cells, 0 new), and the other two, with 10 and 16 new cells, stayed pessimistic too.
-So release 1.1 met the target because the rebuild fell elsewhere, not because the flow held
-the structure; which nets it reaches changes with the layout.
+tree stage's repair also took out 764 buffers and put in 572, but not on these nets: the worst paths into them
+(from ``u_bank3.rd_data[32]``, ``cfg_refine`` and others) kept every cell from placement to routing on 10 of
+the 12 (12 to 18 cells, 0 new), and the other two, with 10 and 16 new cells, stayed pessimistic too. So
+release 1.1 met the target because the rebuild fell elsewhere, not because the flow held the structure; which
+nets it reaches changes with the layout.
 
 The fix
 -------

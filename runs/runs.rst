@@ -724,3 +724,9 @@ ci-11, ci-12
 ``.ci/run`` on clean clones in ``/work``, with an empty environment apart from ``PATH`` and ``PDK_ROOT``: on
 commit a7f473d (the tree stage's repair held to sizing, and ``make slack_trace``) it passed in 6 minutes 55
 seconds, and on commit 32c5f99, release 1.4's build commit, in 5 minutes 25 seconds.
+
+ci-13
+~~~~~
+
+``.ci/run`` on a clean clone of commit 1d97c93, the release commit of release 1.4, in ``/work``, with an empty
+environment apart from ``PATH`` and ``PDK_ROOT``, passed in 4 minutes 50 seconds.

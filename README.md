@@ -14,12 +14,13 @@ The finished layout of run `release-1.4` (`make doc/layout.png`).
 ## Release 1.4
 
 Release 1.4 is release 1.3's base layout with the slack correlation at placement met again. Its build
-commit is 32c5f99, from which run `release-1.4` was made, and its release commit is the one that adds that
-run's figures to `runs/signoff.csv`. What changed:
+commit is 32c5f99, from which run `release-1.4` was made, and its release commit is 1d97c93, which adds that
+run's figures to `runs/signoff.csv` and records it; the commits after 32c5f99 change only documents, records,
+the pictures and the open items in `signoff/pending`, none of which a stage reads. What changed:
 
 - The trace first (`make slack_trace`, release 1.4 record `runs/release_1_4.rst`): release 1.3's nine
   over-limit endpoints all start at configuration registers of the sequencer (`cfg_al`, `cfg_dc`) whose
-  values fan out to hundreds of block buffer registers. The clock tree stage's setup repair, run with every
+  values fan out to many block buffer registers. The clock tree stage's setup repair, run with every
   move free while only 4 ends failed, took out 1,032 buffers and put in 873 on paths that met, for area, and
   restrung those trees into chains of the smallest buffers: the worst path grew from 15 cells and 3.6 ns at
   placement to 28 cells and 5.6 ns after the tree. The spare step, the tie cells and the routing stages were
@@ -232,8 +233,9 @@ which `.ci/run` calls after installing what the tests import. It runs the model'
 generated test cases against their generator, an independent decode of every case, the unit
 testbenches, `signoff run signoff/pje.toml --only lock,design,bench,coverage,mutants`, and the flow
 through detailed placement, spares included, with the equivalence check, the early sign-off and the
-floorplan check (pins, chains, scan enable and the spare rules). On a clean clone of release 1.4's build
-commit 32c5f99 with an empty environment it took 5 minutes 25 seconds (run `ci-12`).
+floorplan check (pins, chains, scan enable and the spare rules). On a clean clone of release 1.4's release
+commit 1d97c93 with an empty environment it took 4 minutes 50 seconds (run `ci-13`), and 5 minutes 25
+seconds on its build commit 32c5f99 (run `ci-12`).
 
 `make finish views` builds the layout, GDS, netlists, abstract, SPEF, SDC per mode and a timing model
 per corner under `build/pje/`. `make signoff` rebuilds them and runs the sign-off command, the project's
