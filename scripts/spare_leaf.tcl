@@ -2,6 +2,8 @@
 
 # Read the finished layout at one corner, with its extracted wires
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow lib setup.tcl]
+source $flow_lib/metal_edit.tcl
+source $::flow(block_dir)/metal_eco.tcl
 foreach name {LEAF_GATE LEAF_REGISTERS CORNER} {
     if {![info exists ::env($name)]} {
         puts "spare_leaf: the variable $name is not set"
@@ -87,47 +89,32 @@ if {![llength $leaves]} {
 
 # Hang the gate on each leaf in turn and time its flop's clock pin
 # The leaf's extracted wires do not reach the gate's pin, so the new stub is left out of the arrival.
-# Move a pin to another net, lifting the hold from repair on the cell and both nets for the move alone
-proc move_pin {iterm net} {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        set old_held [$old isDoNotTouch]
-        $old setDoNotTouch 0
-        $iterm disconnect
-        $old setDoNotTouch $old_held
-    }
-    if {$net ne "NULL"} {
-        set net_held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        $iterm connect $net
-        $net setDoNotTouch $net_held
-    }
-    $inst setDoNotTouch $held
-}
-
 set clock_pin [$gate findITerm CLK]
 set enable_pin [$gate findITerm GATE]
 set tie [$clock_pin getNet]
 set enable_tie [$enable_pin getNet]
-move_pin $enable_pin NULL
+metal_move_pin $enable_pin NULL
 set gated [get_pins -of_objects [get_nets -of_objects [get_pins $::env(LEAF_GATE)/GCLK]] -filter "direction == input"]
 set results {}
 foreach leaf $leaves {
     lassign $leaf net driver loads nearest
-    move_pin $clock_pin $net
+    metal_move_pin $clock_pin $net
     set leaf_arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
     set arrival [get_property [lindex $gated 0] arrival_max_rise]
-    lappend results [list [expr {abs($arrival - $target)}] [$net getName] $loads $nearest $leaf_arrival $arrival]
+    set layers [metal_wire_layers $net]
+    set within [expr {[llength [lmap layer $layers {expr {$layer in $::metal_eco(layers) ? [continue] : $layer}}]] == 0}]
+    lappend results [list [expr {abs($arrival - $target)}] [$net getName] $loads $nearest $leaf_arrival $arrival \
+        [expr {$within ? "yes" : "no"}] [join $layers ,]]
 }
-move_pin $clock_pin $tie
-move_pin $enable_pin $enable_tie
+metal_move_pin $clock_pin $tie
+metal_move_pin $enable_pin $enable_tie
 
-puts [format "spare_leaf: %s %-28s %5s %8s %8s %8s %8s" $corner leaf loads um leaf_ns spare_ns off_ns]
+# The router rebuilds the whole wire of a net that gains a pin, so a leaf with wires outside the change's
+# layers would open those layers too
+puts [format "spare_leaf: %s %-28s %5s %8s %8s %8s %8s  %s" $corner leaf loads um leaf_ns spare_ns off_ns \
+    "within $::metal_eco(layers)"]
 foreach result [lsort -real -index 0 $results] {
-    lassign $result off name loads nearest leaf_arrival arrival
-    puts [format "spare_leaf: %s %-28s %5d %8.1f %8.3f %8.3f %+8.3f" $corner $name $loads $nearest $leaf_arrival \
-        $arrival [expr {$arrival - $target}]]
+    lassign $result off name loads nearest leaf_arrival arrival within layers
+    puts [format "spare_leaf: %s %-28s %5d %8.1f %8.3f %8.3f %+8.3f  %s (%s)" $corner $name $loads $nearest \
+        $leaf_arrival $arrival [expr {$arrival - $target}] $within $layers]
 }

@@ -147,3 +147,26 @@ proc metal_write_chains {file} {
     close $channel
     return $total
 }
+
+# Routing layers of a net's wire, a via counting by its upper layer
+proc metal_wire_layers {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set layers {}
+    set shape [odb::new_dbShape]
+    set iterator [odb::new_dbWireShapeItr]
+    odb::dbWireShapeItr_begin $iterator $wire
+    while {[odb::dbWireShapeItr_next $iterator $shape]} {
+        if {[odb::dbShape_isVia $shape]} {
+            set via [odb::dbShape_getTechVia $shape]
+            if {$via eq "NULL"} { set via [odb::dbShape_getVia $shape] }
+            set names [list [[$via getTopLayer] getName]]
+        } else {
+            set names [list [[odb::dbShape_getTechLayer $shape] getName]]
+        }
+        foreach name $names {
+            if {$name ni $layers} { lappend layers $name }
+        }
+    }
+    return [lsort $layers]
+}
