@@ -24,7 +24,7 @@ register, as every other ``STATUS`` bit does.
 Gates
 -----
 
-The release netlist already holds three of the terms, so the change taps them instead of building them again.
+The release netlist already holds six of the terms as nets, so the change taps them instead of building them again.
 
 ============================== ================================================ ===============================
 Term                           Net in release 1.4                               Driver
@@ -50,16 +50,17 @@ the bit read 0. The old bit 23 (``net10788``) and the new term meet in an OAI21 
 * ``status_read_23 = OAI21(A1 = not_status, A2 = out_stall_read_n, B1 = ~old) = old | (out_stall & local & status_read)``,
 
 where the AOI21 and the NOR2 keep one input each on their ties low, so that they work as a NAND2 and an
-inverter. The term follows the RTL's read mux exactly (the
-local state and the ``STATUS`` select are the decodes that bit 22's sticky term uses), so the change's
-netlist is equal to the resynthesized RTL register by register, without unreachable states.
+inverter. The term follows the RTL's read mux exactly (the local state and the ``STATUS`` select are the
+decodes that bit 22's sticky term uses), so that no unreachable state separates the change from the
+resynthesized RTL. The sign-off's equivalence check proves the two equal, with the RTL's ``u_regs.out_stall``
+paired with ``spare_g56_sdfrbpq`` and the clock gate taken as its enable.
 
 Spare cells
 -----------
 
 Group 56 lies 59 um from the response register of bit 23, and its flop's reset is on the core reset tree
 (``_06805__tree_1_166_net``, the net of ``u_regs.state[1]``), so the core reset clears the bit and
-``hresetn`` does not. The event starts in the packer, 870 um west, so the buffer of group 25, 67 um from
+``hresetn`` does not. The event starts in the packer, 870 um west, so the buffer of group 25, 66 um from
 ``_25865_``, takes the term off the packer's net and drives the long wire. Every other input of the cells
 below stays on its tie.
 
@@ -168,10 +169,27 @@ Leaf                     Loads Distance   Slow: spare, off       Fast: spare, of
 
 Since the router rebuilds the leaf's whole wire (section Nets), only leaves whose wires keep to Metal2 and
 Metal3 qualify. ``clknet_leaf_87_clk`` is the nearest of those at both corners, 111 ps early at the slow
-corner and 30 ps at the fast one. ``clknet_leaf_39_clk`` would be 49 ps nearer at the slow corner, but its
+corner and 30 ps at the fast one on this table's estimate. (The plan's timing below, which estimates every
+changed net from placement, gives 1.951 ns at the slow corner, and the routed trial 1.978 ns.) ``clknet_leaf_39_clk`` would be 49 ps nearer at the slow corner, but its
 wires run on Metal4 and Metal5. The leaf then has 8 loads, the fanout limit. Its loads include three tree
-buffers and four clock gates, so the rebuilt wire and the gate's pin move the arrival below them too, which
-the sign-off times.
+buffers and four clock gates, so the rebuilt wire and the gate's pin move the arrival at the 39 registers
+below them too. ``scripts/change_timing.tcl`` times the registers below every changed clock net. On release
+1.4's layout and on the routed trial (run eco-trial, the layout that ``make eco_layout`` built from commit
+bfed1ec with the settings of this plan):
+
+=============================================== ====================== ======================
+Registers below ``clknet_leaf_87_clk``          Release 1.4            Trial
+=============================================== ====================== ======================
+Clock arrival, slow corner                      2.075 to 2.097 ns      1.978 to 2.152 ns
+Clock arrival, fast corner                      0.861 to 0.874 ns      0.822 to 0.890 ns
+Worst setup from them, slow corner              2.018 ns               1.970 ns
+Worst hold into them, fast corner               0.078 ns               0.057 ns
+Worst hold into them, slow corner               0.319 ns               0.258 ns
+=============================================== ====================== ======================
+
+The trial's figures include the spare flop (1.978 and 0.822 ns). The worst hold into them is
+``u_bank6.read_pending`` to ``u_regs.first_code_edge[13]``'s scan input, in both modes, and it stays positive
+at 0.057 ns; the sign-off's slack check passed on the trial with its own derating.
 
 Scan chain
 ----------
@@ -186,7 +204,7 @@ the shift simulation reads it (finding R9).
 Antennas
 --------
 
-The long new wires are ``out_stall_event_n`` (about 870 um, from group 25 to two gates of group 56), the
+The long new wires are ``out_stall_event_n`` (843 um as routed, from group 25 to two gates of group 56), the
 extension of ``_24409_`` (about 320 um), the clock leaf (236 um to the gate) and ``_06664_`` and ``_24595_``
 (about 215 um each). The change keeps to Metal2 and Metal3, so a jump to a higher layer would open Metal4 and is not
 planned. The stage checks every antenna after routing and fails on a violation. A violating net then takes a

@@ -460,3 +460,108 @@ Release 1.4 changed only the setup repair after the clock tree (release 1.4 reco
 on the same placement, every spare rule held at the same figures (the ungated leaves with room within 296.6
 um of every spare gate), and no review was held for it. R2, R9 and R11 stand as above, and the changes in the
 table were not timed again on release 1.4's layout.
+
+OUT_STALL change review
+-----------------------
+
+Release 1.5's change plan (change plan document) was reviewed before the patch landed, by two reviewers who
+had no part in it, against the requirements, the specification's change for ``STATUS.OUT_STALL`` and the
+plan with its connection list. Both worked the issue's cases through the plan, and checked the gate mapping
+against the RTL and release 1.4's netlist. The first routing trial of the plan (trial eco-t1, built by the
+stage scripts before their commit) had already moved the clock leaf and the ``STATUS`` write tap off nets
+with Metal4 and Metal5 wires, and both reviews cover the revised plan of commit bfed1ec. One reviewer read
+trial eco-t1's layout as well.
+
+What the reviewers ran: an exhaustive comparison of the gate mapping with the RTL expression (5,243,416
+cases, and 101,055 cycles of the register against the RTL register, both with deliberately broken versions
+that failed), SAT proofs that five of the tapped nets are the functions that the plan names, equivalence
+runs of the patched RTL against the changed netlist, the shift simulation on the trial's netlist with the old
+and the new chain record, and timing probes of the trial at both corners. Neither reviewer ran the bench or
+the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - O1
+     - The patch held only the RTL, so no test saw the new bit, and the bench's ``STATUS`` checks under a mask
+       of all ones would take a set bit 23 as a fault while its sink holds the output.
+     - must fix
+     - The bench patch counts the edges at which the bench itself sees ``m_axis_tvalid`` high and
+       ``m_axis_tready`` low, judges every read of ``STATUS`` against that count since the last clear, and adds
+       the issue's cases (OUT_STALL verification record). The model patch adds the register and its tests.
+     - ``make eco_test eco_bench``, the sign-off's bench, gate-level and mutant checks on ``pje_eco``
+     - closed: 12 of 12 runs pass on the patched copy, and 11 of 12 fail without the RTL patch
+   * - O2
+     - ``clknet_leaf_87_clk`` also feeds three tree buffers and four clock gates, so the 39 registers below
+       it move when the router rebuilds the leaf. The plan gave no timing for them. On the trial their worst
+       fast hold fell from 0.078 to 0.057 ns.
+     - should fix
+     - The plan gives their arrival and worst slack before and after, and ``scripts/change_timing.tcl`` times
+       the registers below every changed clock net.
+     - sign-off slack in both modes at every corner, ``make eco_timing``
+     - closed: sign-off slack 39 of 39 on the trial
+   * - O3
+     - The plan said the change equals the resynthesized RTL register by register, which nothing had shown,
+       and the register is a renamed spare behind a clock gate.
+     - should fix
+     - The plan leaves the proof to the sign-off's equivalence check, which pairs renamed registers and takes
+       clock gates as enables.
+     - sign-off equiv and rtl on ``pje_eco``
+     - closed: equiv 6 of 6 and rtl 6 of 6 on the trial
+   * - O4
+     - Bit 23 of the ``hclk`` FIFO's entries now reaches a clock gate's enable, where before it fed only data
+       inputs, and the sign-off's crossing rule for the FIFO had never judged such a path.
+     - should fix
+     - None, if the sign-off accepts the path as the listed qualified crossing.
+     - sign-off crossings on ``pje_eco``
+     - closed: crossings 8 of 8 on the trial, with no new entry
+   * - O5
+     - The leaf ends at 8 loads, the fanout limit, and its rebuilt wire is an ordinary signal wire beside held
+       wires, with no crosstalk analysis.
+     - note
+     - The plan states both. The release's leaves carry no non-default rule either.
+     - sign-off electrical
+     - closed: electrical 19 of 19 on the trial
+   * - O6
+     - Small differences: three terms in the text against six in the table, 67 um against 66 um, a long wire of
+       about 870 um against 843 um routed, two estimates of the spare's clock arrival.
+     - note
+     - The plan was corrected and names the estimate behind each figure.
+     - reading
+     - closed
+
+Cases worked without a fault:
+
+* Gate mapping. ``_01415_`` is the packer's ``m_axis_tvalid`` with ``m_axis_tready`` low, inverted,
+  ``_16708_`` the taken ``STATUS`` write, ``_24409_`` write data bit 23, ``_06664_`` the local read state over
+  all 8 state codes and ``_24595_`` the ``STATUS`` select inverted over all 16 codes (two ``read_select`` flops
+  hold their complement). The gate with ``D = event`` gives the RTL's next state, the event winning.
+* A write of 1 to bit 23 at an edge with the output held leaves the bit set, a hold one edge earlier is
+  cleared by it, one edge later sets it again, and a write of 0 leaves it. One held cycle and long holds set
+  it, as does a hold outside an encode pass, which the RTL counts as the issue says.
+* The spare flop's reset is the core reset, through the reset tree's test mux, and ``hresetn`` reaches
+  neither the flop nor the FIFO pointers.
+* A read of ``STATUS`` in the cycle in which the bit sets: the response register takes the value before the
+  edge, as the RTL does.
+* Scan: the flop and the gate take their test enables from ``scan_en``, so the gate is open in shift, and in
+  capture it opens only on an event or a clear. The trial's chain record differs from release 1.4's only by
+  the spare in chain 10 (418 to 419 flops). The shift simulation passes 16 of 16 with it and fails 1 of 16
+  with release 1.4's record.
+* Hold on the scan links: into the spare 0.141 ns and out of it through ``spare_g56_dly_0`` 0.343 ns at the
+  fast corner on the trial.
+* Ties and fanout: no spare input floats, no tie cell is left without a load or over 8 loads, and no net that
+  gains a pin goes over 8.
+* The 843 um wire puts 0.17 to 0.18 pF on the BUF2, with a 0.56 ns slew against a limit of 2.507 ns.
+* Trial eco-t1 routed the 22 nets on Via1, Metal2, Via2 and Metal3 alone, with no routing or antenna
+  violation, and its totals from Metal4 up equal release 1.4's.
+
+Findings R2, R6, R9 and R11 of the spare cell review are closed by this change (release 1.5 record): R2 by
+the leaf chosen by arrival at both corners, R6 by the delay cell on the link out of the spare, R9 by the chain
+record that the stage writes, and R11 by the antenna check of the change's wires.

@@ -118,6 +118,54 @@ foreach name $changed {
     }
 }
 
+# Registers below each changed clock net, through buffers and clock gates
+proc clocked_registers {net} {
+    set registers {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[$net getName] in $seen} continue
+        lappend seen [$net getName]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match $::flow(buffer_pattern) $master] || [string match $::flow(clock_gate_pattern) $master]} {
+                foreach pin [$inst getITerms] {
+                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+                lappend registers [$inst getName]
+            }
+        }
+    }
+    return $registers
+}
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [metal_escaped $name]] }
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set registers [clocked_registers $net]
+    if {![llength $registers]} continue
+    set cells [get_cells [lmap register $registers {metal_plain $register}]]
+    set arrivals [lmap register $registers {get_property [get_pins "[metal_plain $register]/CLK"] arrival_max_rise}]
+    puts [format "change_timing: %s %s clock %s reaches %d registers, arrival %.3f to %.3f ns" $corner $mode \
+        [metal_plain $name] [llength $registers] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    foreach delay {max min} {
+        foreach {side objects} [list to $cells from $cells] {
+            set worst ""
+            foreach path [find_timing_paths -$side $objects -path_delay $delay -group_path_count 1] {
+                if {$worst eq "" || [$path slack] < [$worst slack]} { set worst $path }
+            }
+            lassign [path_line $worst] slack start end
+            puts [format "change_timing: %s %s clock %-30s %-5s %-4s %8s  %s -> %s" $corner $mode [metal_plain $name] \
+                [expr {$delay eq "max" ? "setup" : "hold"}] $side $slack $start $end]
+        }
+    }
+}
+
 # The spare flop's clock against its neighbours
 foreach pin [list spare_g56_sdfrbpq/CLK {u_read_handshake.response_data[23]$_DFFE_PP_/CLK} \
         {u_packer.m_axis_tvalid$_DFFE_PP0P_/CLK} {u_write_fifo.u_write_pointer_sync.stage2[2]$_DFF_PP0_/CLK}] {
