@@ -343,8 +343,18 @@ Bit 3 of an entry is reserved and reads 0.
    * - 22
      - ``CODE_ERR``
      - sticky, an encode pass met a symbol with no code
+   * - 23
+     - ``OUT_STALL``
+     - sticky, the output held a beat: ``m_axis_tvalid`` was high and ``m_axis_tready`` low at a ``clk`` edge
+       (from release 1.5)
 
-Writing 1 to a sticky bit clears it. An event in the same cycle as the clear leaves the bit set.
+Writing 1 to a sticky bit clears it. An event in the same cycle as the clear leaves the bit set. The core
+reset clears every sticky bit, and ``hresetn`` alone leaves them.
+
+``OUT_STALL`` is present from release 1.5 on. Release 1.4 and earlier read bit 23 as 0 and ignore a write
+to it, so software that does not know the bit sees no change. The ten-scan script's cycle budget assumes an
+output that never holds the block back, so when a script's ``BUSY_CYCLES`` runs over its budget,
+``OUT_STALL`` tells you whether the fabric held the output.
 
 A pass is active from the ``clk`` edge at which its command is performed (edge 0) to the edge at which
 its last count is written (counting pass) or its last beat is accepted (encode pass).

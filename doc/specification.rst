@@ -219,6 +219,17 @@ stuffed zero after every byte in the worst case, that is 125,102 bytes, below 2^
 spends at most 17 bits on a position and a DC scan of three components 27 bits on each of 480
 blocks, so neither comes close. The count therefore never wraps.
 
+Output stall flag
+~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``STATUS.OUT_STALL`` (bit 23, interface document, Registers) to ``pje_regs`` as a
+metal-only change on release 1.4's layout (change plan document). It is a sticky bit in ``clk``, set at
+every edge at which ``m_axis_tvalid`` is high and ``m_axis_tready`` low, cleared by a write of 1 to bit 23
+of ``STATUS``, and cleared by the core reset. An event wins over a clear in the same cycle, as for the
+other sticky bits. It reaches ``hclk`` through the read handshake's response register with the rest of
+``STATUS``. In the layout the bit is a spare scan flop behind a spare clock gate that opens on a stall or a
+clear, and its read term meets the old bit 23 of the read data ahead of the response register.
+
 Memories
 --------
 
