@@ -21,6 +21,13 @@ source $flow_lib/spare_rules.tcl
 source $flow_lib/spares.tcl
 source $::flow(block_dir)/setup.tcl
 
+# A metal-only change's run holds the spares that the change takes out of the plan's rules
+set ::flow(spares_used) {}
+if {[info exists ::env(METAL_ECO)] && $::env(METAL_ECO) ne ""} {
+    source $::flow(block_dir)/metal_eco.tcl
+    set ::flow(spares_used) $::metal_eco(spares)
+}
+
 # Apply a trial's settings over the block's
 if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
     puts "flow: trial settings from $::env(FLOW_TRIAL)"

@@ -109,6 +109,7 @@ proc spare_results {} {
     set tree_pins 0
     set unclocked 0
     set tied_pins 0
+    set used 0
     dict for {group cells} $groups {
         set gate ""
         foreach inst $cells {
@@ -120,6 +121,10 @@ proc spare_results {} {
         }
         foreach inst $cells {
             if {[string match $::flow(spare_diode) [[$inst getMaster] getName]]} continue
+            if {[$inst getName] in $::flow(spares_used)} {
+                incr used
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set pin [[$iterm getMTerm] getName]
@@ -153,6 +158,11 @@ proc spare_results {} {
                 }
             }
         }
+    }
+    if {[llength $::flow(spares_used)]} {
+        set diodes [llength [lsearch -all $::flow(spares_used) *_diode_*]]
+        lappend results [list [expr {$used + $diodes == [llength $::flow(spares_used)]}] \
+            "$used spares and $diodes diodes taken by a change, [llength $::flow(spares_used)] listed"]
     }
     lappend results [list [expr {$loose == 0}] "$tied_pins spare inputs on their groups' ties, $loose elsewhere"]
     lappend results [list [expr {$off_tree == 0 && $tree_pins > 0}] \
@@ -288,6 +298,7 @@ proc spare_clock_results {} {
     set far 0
     foreach inst [$block getInsts] {
         if {![regexp {^spare_g(\d+)_} [$inst getName]] || ![string match $::flow(clock_gate_pattern) [[$inst getMaster] getName]]} continue
+        if {[$inst getName] in $::flow(spares_used)} continue
         set box [$inst getBBox]
         set clock [spare_group_clock [$box xCenter] [$box yCenter]]
         set nearest ""
