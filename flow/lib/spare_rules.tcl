@@ -1,5 +1,10 @@
 # Spare cell rules
 
+# The spares that a metal-only change takes, none unless the run names them
+proc spares_used {} {
+    expr {[info exists ::flow(spares_used)] ? $::flow(spares_used) : {}}
+}
+
 # Tell whether an instance is a spare, and give its group
 proc spare_group {inst} {
     if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
@@ -121,7 +126,7 @@ proc spare_results {} {
         }
         foreach inst $cells {
             if {[string match $::flow(spare_diode) [[$inst getMaster] getName]]} continue
-            if {[$inst getName] in $::flow(spares_used)} {
+            if {[$inst getName] in [spares_used]} {
                 incr used
                 continue
             }
@@ -159,10 +164,10 @@ proc spare_results {} {
             }
         }
     }
-    if {[llength $::flow(spares_used)]} {
-        set diodes [llength [lsearch -all $::flow(spares_used) *_diode_*]]
-        lappend results [list [expr {$used + $diodes == [llength $::flow(spares_used)]}] \
-            "$used spares and $diodes diodes taken by a change, [llength $::flow(spares_used)] listed"]
+    if {[llength [spares_used]]} {
+        set diodes [llength [lsearch -all [spares_used] *_diode_*]]
+        lappend results [list [expr {$used + $diodes == [llength [spares_used]]}] \
+            "$used spares and $diodes diodes taken by a change, [llength [spares_used]] listed"]
     }
     lappend results [list [expr {$loose == 0}] "$tied_pins spare inputs on their groups' ties, $loose elsewhere"]
     lappend results [list [expr {$off_tree == 0 && $tree_pins > 0}] \
@@ -298,7 +303,7 @@ proc spare_clock_results {} {
     set far 0
     foreach inst [$block getInsts] {
         if {![regexp {^spare_g(\d+)_} [$inst getName]] || ![string match $::flow(clock_gate_pattern) [[$inst getMaster] getName]]} continue
-        if {[$inst getName] in $::flow(spares_used)} continue
+        if {[$inst getName] in [spares_used]} continue
         set box [$inst getBBox]
         set clock [spare_group_clock [$box xCenter] [$box yCenter]]
         set nearest ""
