@@ -372,7 +372,7 @@ was run by the review.
        released them after, to keep a leaf with room by each group: the farthest such leaf stayed at
        177 um, and the insertion delay rose by 0.15 ns with twice the hold buffers, so it was dropped.
      - the finishing stage's spare rules; a rehearsal change timed at both corners (the next job)
-     - partly closed: ungated leaves with room pass 31 um from a gate at the median and 297 um at most (release-1.3). No check measures a leaf's arrival against the served registers
+     - closed: ungated leaves with room pass 31 um from a gate at the median and 297 um at most (release-1.3); release 1.5's change took its leaf by arrival against the new bit's registers at both corners with ``scripts/spare_leaf.tcl`` (change plan, section Clock leaf; release-1.5)
    * - R3
      - The wire cost of 2.9 ps/um leaves out the slower edges. A MUX2 put into the worst control path
        (0.976 ns) cost 0.26 ns from a group 23 and 17 um away and 0.61 ns from one 112 and 102 um away,
@@ -405,7 +405,7 @@ was run by the review.
      - The plan names the link out of the spare for the hold fix and takes more delay cells from a
        neighbouring group.
      - the change's own hold repair and sign-off (the next job)
-     - closed in the plan text
+     - closed: release 1.5's link out of the spare goes through ``spare_g56_dly_0``, with hold 0.363 ns at the fast corner by the sign-off in both modes (0.343 ns by the stage's own timing), and the sign-off's hold passes (release-1.5)
    * - R7
      - The four-state reset check runs on the RTL and never sees a spare.
      - should fix
@@ -426,7 +426,7 @@ was run by the review.
      - note
      - The plan gives the record to the change's own ECO stage, as the functional ECO wrote its own.
      - shift simulation of the next job
-     - open for the next job
+     - closed: release 1.5's stage writes ``8_eco.chains`` with the spare in chain 10, and the shift simulation passes 16 of 16 from it (release-1.5)
    * - R10
      - Small differences: group 30 of spares-2 had five ties, the guide's check text said the gate is on
        a clock where the rules hold it tied.
@@ -440,7 +440,7 @@ was run by the review.
      - note
      - None in the base. The next job runs the antenna check on its change.
      - sign-off antenna of the next job
-     - open for the next job
+     - closed: release 1.5's 22 nets route on Metal2 and Metal3 with no antenna violation, by the router's check and the sign-off's, so no diode or layer jump was needed (release-1.5)
 
 Changes worked through on trial spares-2, timed with the placement estimate on top of the extracted slack
 (setup at the slow corner in functional mode):
@@ -458,8 +458,8 @@ MUX2 into ``u_ahb_slave.ahb_hrdata[5]``        46    41 and 46 um               
 
 Release 1.4 changed only the setup repair after the clock tree (release 1.4 record). It builds the same trees
 on the same placement, every spare rule held at the same figures (the ungated leaves with room within 296.6
-um of every spare gate), and no review was held for it. R2, R9 and R11 stand as above, and the changes in the
-table were not timed again on release 1.4's layout.
+um of every spare gate), and no review was held for it. The changes in the table were not timed again on
+release 1.4's layout. Release 1.5's change closed R2, R6, R9 and R11 (OUT_STALL change review).
 
 OUT_STALL change review
 -----------------------
@@ -506,7 +506,7 @@ the sign-off.
      - The plan gives their arrival and worst slack before and after, and ``scripts/change_timing.tcl`` times
        the registers below every changed clock net.
      - sign-off slack in both modes at every corner, ``make eco_timing``
-     - closed: sign-off slack 39 of 39 on the trial
+     - closed: sign-off slack 39 of 39 on the trial and in run release-1.5
    * - O3
      - The plan said the change equals the resynthesized RTL register by register, which nothing had shown,
        and the register is a renamed spare behind a clock gate.
@@ -514,21 +514,21 @@ the sign-off.
      - The plan leaves the proof to the sign-off's equivalence check, which pairs renamed registers and takes
        clock gates as enables.
      - sign-off equiv and rtl on ``pje_eco``
-     - closed: equiv 6 of 6 and rtl 6 of 6 on the trial
+     - closed: equiv 6 of 6 and rtl 6 of 6 on the trial and in run release-1.5
    * - O4
      - Bit 23 of the ``hclk`` FIFO's entries now reaches a clock gate's enable, where before it fed only data
        inputs, and the sign-off's crossing rule for the FIFO had never judged such a path.
      - should fix
      - None, if the sign-off accepts the path as the listed qualified crossing.
      - sign-off crossings on ``pje_eco``
-     - closed: crossings 8 of 8 on the trial, with no new entry
+     - closed: crossings 8 of 8 on the trial and in run release-1.5, with no new entry
    * - O5
      - The leaf ends at 8 loads, the fanout limit, and its rebuilt wire is an ordinary signal wire beside held
        wires, with no crosstalk analysis.
      - note
      - The plan states both. The release's leaves carry no non-default rule either.
      - sign-off electrical
-     - closed: electrical 19 of 19 on the trial
+     - closed: electrical 19 of 19 on the trial and in run release-1.5
    * - O6
      - Small differences: three terms in the text against six in the table, 67 um against 66 um, a long wire of
        about 870 um against 843 um routed, two estimates of the spare's clock arrival.

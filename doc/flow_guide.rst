@@ -752,6 +752,50 @@ Unused spare flops are unclocked to the timer, since their gates are tied off. T
 unclocked registers names them and passes, and fails on any other. A block without spares sets
 ``spare_kinds`` empty.
 
+Metal-only changes
+------------------
+
+A change after tape-out is made on the release's routed database with its spare cells, and every cell keeps
+its master and place. The block lists the change in ``flow/<design>/metal_eco.tcl``: the spares that it takes,
+each connection as cell, pin, the net that the pin leaves and the net that it joins, the number of nets that
+the change cuts or makes, and the signal layers that its wires may use. The patches of the RTL, the model and
+the benches go into ``eco/``, and ``signoff/<design>_eco.toml`` judges the result. You then run::
+
+    make eco_source eco_test eco_bench    # the patched copy and its tests
+    make eco_synth eco_layout             # the patched RTL's netlist, and the changed layout
+    make eco_finish eco_views eco_measures
+
+``make eco_layout`` runs three steps in ``build/<design>_eco``:
+
+================= ============================== ===========================================================
+Step              Script                         Output
+================= ============================== ===========================================================
+Patch             ``flow/lib/metal_patch.tcl``   the connections, checked against the start database, and
+                                                 the patched DEF with the changed nets' wires taken off
+Route             ``flow/lib/metal_route.tcl``   the changed nets routed on the change's layers, with every
+                                                 other net held as special wires, then spliced into the
+                                                 patched DEF by ``scripts/splice_def.py``
+Checks            ``flow/lib/metal_eco.tcl``     the plan's connections, open nets, antennas, the new chain
+                                                 record ``8_eco.chains``, and the stage database ``8_eco``
+================= ============================== ===========================================================
+
+The router rebuilds the whole wire of every net that it routes, a net that only gains a pin included, and a
+plain incremental route also moves the neighbours and the clock trunks. The route step therefore holds every
+other net as a special net with its shapes copied into special wires, so that the router can neither move nor
+cross them. Two rules follow for the plan. Every tapped net must keep to the change's layers in the release,
+since its wires on other layers would be lost, and the patch step stops on one that does not. A spare pin
+that the change connects must be free of held Metal2, because the release never wired it and others' wires may
+lie over it; the route step stops with no access point to such a pin. Choose another spare of the same kind.
+``METAL_FREE=1`` lets the router move the nets that cover a pin, which adds them to the rerouted nets.
+
+The finishing stage and the views then run on the changed layout, with the change's spares taken out of the
+spare rules. ``make eco_measures`` runs the four-state reset check on the patched RTL, the shift simulation with
+the new chain record, the views check, ``make eco_timing`` (the paths through every changed net and the
+registers below every changed clock net, one session a corner and mode) and ``make eco_masks``, which holds
+the final DEF to the release's outside the routed nets and the masks of the layers that the change must leave
+(``scripts/compare_wiring.py``, ``scripts/mask_compare.py``). ``make eco_plan_timing`` times the plan on the
+release's layout before the change is made.
+
 Nets held constant by the modes
 -------------------------------
 

@@ -10,6 +10,28 @@ from that run. The clock, reset and insertion delay figures come from release 1.
 b975a92) and were not measured again on release 1.1, so take the insertion delays from the release 1.1
 models, which carry them.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with ``STATUS.OUT_STALL`` (bit 23) added by a metal-only change
+(change plan document). Every cell, fill cell and base layer is release 1.4's, in the same place. Only the
+wires of 22 nets on Via1, Metal2, Via2 and Metal3 differ, and 10 spare cells of groups 56 and 25 are now in
+use. For integration the following changed:
+
+* The masks from Via3 up, Metal1 and every base layer are release 1.4's, so a chip that holds release 1.4's
+  base layers takes release 1.5 by its Via1 to Metal3 masks alone. ``make eco_masks`` holds the other masks
+  to release 1.4's GDS.
+* Take the netlists, abstract, parasitics and timing models of release 1.5 from ``build/pje_eco/views``. The
+  abstract's pins and obstructions are release 1.4's.
+* The register map gains bit 23 of ``STATUS`` (interface document, Registers). Software that does not know
+  the bit and masks the bits it reads sees no change.
+* Scan chain 10 gains the new flop between ``u_write_fifo.u_write_pointer_sync.stage2[1]`` and ``stage2[2]``,
+  419 flops in all. Take the chain record ``build/pje_eco/8_eco.chains`` for your scan patterns; the other
+  15 chains are unchanged.
+* The clock leaf ``clknet_leaf_87_clk`` was rerouted with its new load, so the 39 registers below it arrive
+  up to 55 ps later at the slow corner (release 1.5 record). The clock insertion delays at the ports, as the
+  views report them, are in the release record.
+
 Release 1.4
 -----------
 

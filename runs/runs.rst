@@ -730,3 +730,31 @@ ci-13
 
 ``.ci/run`` on a clean clone of commit 1d97c93, the release commit of release 1.4, in ``/work``, with an empty
 environment apart from ``PATH`` and ``PDK_ROOT``, passed in 4 minutes 50 seconds.
+
+eco-t1
+~~~~~~
+
+The first trials of release 1.5's metal-only change, in ``build/pje_eco`` of a working copy before the stage
+scripts were committed: the plan of commit 19b56e9 stopped in the router with no access point to the outputs
+of ``spare_g22_buf`` and ``spare_g56_mux2``, and a run that kept the tapped nets' old wires showed the router
+rebuilding them whole; the plan of commit bfed1ec then routed 22 nets with no violation, and ``signoff run
+signoff/pje_eco.toml --only ...`` on it passed every check but frozen's Metal1 item (release 1.5 record, What
+failed on the way). The review of the plan read this layout.
+
+release-1.5
+~~~~~~~~~~~
+
+Release 1.5 was made from a clean clone of commit 8bd7085 in ``/work``. ``make signoff SIGNOFF_FLAGS=--record
+THREADS=4`` rebuilt release 1.4's layout to run release-1.4's final DEF byte for byte, gave SIGNOFF PASS for
+``pje``, built the patched copy, its synthesis and the changed layout, and gave SIGNOFF OPEN for ``pje_eco``
+with frozen's Metal1 item pending (tool). ``make measures`` missed the wire-delay correlation and stopped in
+the floorplan check on an unset list (fixed in 741a20c, whose rebuild measured the same layouts with every
+other measure passing); ``make eco_measures`` passed. ``signoff run --release`` then ran on both
+configurations. The excerpts are ``runs/release-1.5-make.txt`` and ``runs/release-1.5.txt``, and the record
+``runs/release_1_5.rst``.
+
+ci-16
+~~~~~
+
+``.ci/run`` on a clean clone of commit 741a20c in ``/work``, with an empty environment apart from ``PATH``
+and ``PDK_ROOT``, passed in 9 minutes 50 seconds, beside run release-1.5's sign-off on the same machine.

@@ -9,7 +9,66 @@ at 103 MHz with ten SRAM macros.
 
 ![Finished layout](doc/layout.png)
 
-The finished layout of run `release-1.4` (`make doc/layout.png`).
+The finished layout of run `release-1.4` (`make doc/layout.png`), whose base layers release 1.5 keeps.
+
+## Release 1.5
+
+Release 1.5 adds `STATUS.OUT_STALL` (bit 23) to release 1.4's routed layout as a metal-only change: every
+cell, fill cell and base layer is release 1.4's in the same place, and the new bit is built from 10 spare
+cells that release 1.3 placed for such changes, connected by 22 rerouted nets on Via1, Metal2, Via2 and
+Metal3. The bit is set at each `clk` edge at which the block holds a beat of the bitstream, cleared by a
+write of 1, and read with the other sticky bits (interface document, Registers).
+
+![The change](doc/eco_layout.png)
+
+The change in run `release-1.5` (`make doc/eco_layout.png`): its spare cells of groups 25 (left) and 56, and
+its 22 nets, highlighted over release 1.4's cells.
+
+Its build commit is 8bd7085, from which run `release-1.5` was made; 741a20c fixes the floorplan check's read of
+the list of used spares (no stage's result depends on it), and the release commit adds the run's figures.
+The commits, in order:
+
+- The change plan and its review before the patch (19b56e9, bfed1ec, 02cc55e): `doc/change_plan.rst` names
+  every spare, every connection pin by pin, the clock leaf chosen by arrival at both corners, the scan link and
+  its delay cell, the nets and the layers, and times the change on release 1.4's layout; the review's findings
+  O1 to O6 are in the design review with their tests.
+- The patch (cd68529): `eco/` holds the changes to the RTL, the model and the benches, which make applies to a
+  copy under `build/eco/src`; main's sources stay as release 1.4's, and make still rebuilds release 1.4's
+  routed database (final DEF identical to run release-1.4's).
+- The metal-only stage and `signoff/pje_eco.toml` (dc9bc77, tools in 8bd7085): the connections on release
+  1.4's routed database, the 22 nets routed with every other wire held, the checks and the new chain record
+  (flow guide, section Metal-only changes).
+
+**Not signed off.** `pje` gives SIGNOFF PASS as in release 1.4. `pje_eco` gives SIGNOFF OPEN: every check
+passes but one item of the frozen check, which counts the 14 places where the change puts a Via1 on a cell
+pin or takes one off as changes of Metal1, while the Metal1 masks equal release 1.4's. That item stands in
+`signoff/pending` with a reason that starts with `tool:`, and `scripts/mask_compare.py` stands in for it; so
+the release bars of `pje_eco` are not met. The wire-delay correlation stays missed at 21.3%. The change's goals
+are all met: 0 cells added, removed, resized or moved, 22 nets rerouted (at most 22), 10.453 mW (at most
+11.0), 761,152 um2 (at most 762,000).
+
+### Release 1.5 against release 1.4
+
+| Figure | Release 1.4 | Release 1.5 | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS (30 with the release bars) | `pje` SIGNOFF PASS; `pje_eco` SIGNOFF OPEN, frozen Metal1 pending (tool) | release-1.4, release-1.5 |
+| Cells, places, base layers | release 1.3's | release 1.4's: 0 added, removed, resized or moved | release-1.5 |
+| Nets rerouted | | 22, on Via1 to Metal3 | release-1.5 |
+| Masks from Via3 up, Metal1 | | release 1.4's (`make eco_masks`) | release-1.5 |
+| Worst setup slack (func, slow) | +1.023 ns | +0.932 ns, another block buffer gate enable | release-1.4, release-1.5 |
+| Worst hold slack (fast) | +0.047 ns | +0.048 ns | release-1.4, release-1.5 |
+| Power, bench workload, typical | 10.358 mW | 10.453 mW (goal: at most 11.0) | release-1.4, release-1.5 |
+| Standard-cell area without fill | 761,152 um2 | 761,152 um2 (goal: at most 762,000) | release-1.4, release-1.5 |
+| Registers on the chains | 6,484, 82 unused spare flops | 6,485, 81 unused spare flops | release-1.4, release-1.5 |
+| Scan chains, shift simulation | 16 of 16 | 16 of 16 from the change's chain record | release-1.4, release-1.5 |
+| Hold out of the spare flop (fast) | | +0.363 ns through the group's delay cell | release-1.5 |
+| Stage's timing against the sign-off's | | within 50 ps but on 2 of 7 paths (245 ps at most) | release-1.5 |
+| Mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; 6 of 6 own mutants of the bit caught | release-1.4, release-1.5 |
+| Hand-off views against the block | 0 misses | 0 misses | release-1.4, release-1.5 |
+
+The release record (`runs/release_1_5.rst`) gives the spare cells used, the nets, the layers, the clock leaf's
+arrival at both corners, hold on the scan link, the stage's timing against the sign-off's and what failed on
+the way; excerpts of the runs are in `runs/release-1.5-make.txt` and `runs/release-1.5.txt`.
 
 ## Release 1.4
 
@@ -199,7 +258,8 @@ review or a failing test, named in its commit. Release 1.1 changes no RTL. Relea
 The table gives release 1.4's layout, from run `release-1.4`: a clean clone of commit 32c5f99, built and
 signed off with `make signoff SIGNOFF_FLAGS=--record THREADS=4`, which ran the sign-off command, `make
 measures` and `make check_views`, then checked with `signoff run signoff/pje.toml --release` (figures in
-`runs/signoff.csv`).
+`runs/signoff.csv`). Run `release-1.5` rebuilt the same layout and gave the same figures; release 1.5's own
+layout differs only in the rows that the table against release 1.4 above gives.
 
 | Target | Specification | Measured (release-1.4) | State |
 |---|---|---|---|
@@ -231,11 +291,11 @@ The test command is
 
 which `.ci/run` calls after installing what the tests import. It runs the model's tests, the
 generated test cases against their generator, an independent decode of every case, the unit
-testbenches, `signoff run signoff/pje.toml --only lock,design,bench,coverage,mutants`, and the flow
-through detailed placement, spares included, with the equivalence check, the early sign-off and the
-floorplan check (pins, chains, scan enable and the spare rules). On a clean clone of release 1.4's release
-commit 1d97c93 with an empty environment it took 4 minutes 50 seconds (run `ci-13`), and 5 minutes 25
-seconds on its build commit 32c5f99 (run `ci-12`).
+testbenches, the same on the patched copy of release 1.5 (`make eco_test`), `signoff run signoff/pje.toml
+--only lock,design,bench,coverage,mutants`, `signoff run signoff/pje_eco.toml --only lock,design,bench`, and
+the flow through detailed placement, spares included, with the equivalence check, the early sign-off and the
+floorplan check (pins, chains, scan enable and the spare rules). On a clean clone of commit 741a20c with an
+empty environment it took 9 minutes 50 seconds (run `ci-16`, beside a sign-off run on the same machine).
 
 `make finish views` builds the layout, GDS, netlists, abstract, SPEF, SDC per mode and a timing model
 per corner under `build/pje/`. `make signoff` rebuilds them and runs the sign-off command, the project's
@@ -247,6 +307,11 @@ them and the sign-off command's DRC most of the rest, and `signoff run --release
 `make measures`, `make slack_trace` traces the setup paths where placement's estimate was most optimistic,
 stage by stage, into `build/pje/slack_trace/trace.txt`. `make doc/spares.png` draws the spare groups, and
 `make pass_power` gives the power of each pass and pause of the workload.
+
+The metal-only change of release 1.5 has its own targets: `make eco_source eco_test eco_bench` for the
+patched copy and its tests, `make eco_synth eco_layout eco_finish eco_views` for the changed layout in
+`build/pje_eco/`, and `make eco_measures` for its own checks; `make signoff` runs both configurations, one
+after the other. `make eco_plan_timing` times the plan on release 1.4's layout before the change is made.
 
 Make `build/` a link to a folder outside the checkout if you want runs to survive a clean.
 
@@ -260,6 +325,24 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
   Python 3 with NumPy and Pillow (Pillow only for the independent decode).
 
 ## Known weaknesses
+
+- Release 1.5: `pje_eco` is SIGNOFF OPEN, not PASS. The frozen check counts each Via1 that the change places
+  on or takes off a cell pin as a change of Metal1 (14 places), so no metal-only change that wires a spare's
+  output can pass it while Metal1 is held, as the floorplan guide's layer plan and the issue ask. The masks
+  themselves are checked by `scripts/mask_compare.py` only.
+- Release 1.5: the stage's own timing of the read path into `response_data[23]` is 245 ps (slow) and 110 ps
+  (fast) more pessimistic than the sign-off's, and the gate's enable 56 ps at the slow corner; the two use
+  different extractions, and the difference was not traced term by term (release 1.5 record).
+- Release 1.5: the router rebuilds the whole wire of every net that a change taps, so a metal-only change can
+  only tap nets whose wires keep to its layers, and the clock leaf it took was the fourth nearest by arrival
+  (111 ps early at the slow corner). Rebuilding the leaf moved its 39 registers by up to 55 ps and the worst
+  setup slack from +1.023 to +0.932 ns.
+- Release 1.5: the top-level bench cannot tell an event that wins over a clear from a clear one edge later,
+  since a write's edge in the core is not visible at the ports; a unit bench of the register file catches it
+  (OUT_STALL verification record). A helper's version of the bench also documented the tests in
+  `tb/README.rst` and added a check to the AHB slave's unit bench; those were not merged.
+- Release 1.5: the build commit 8bd7085's `make measures` stops in the floorplan check (fixed in 741a20c, whose
+  rebuild gives the same final DEFs); CI on 8bd7085 itself was not run.
 
 - Release 1.4: the clock tree stage's setup repair no longer recovers area by rebuilding buffer trees, so
   the cell area is 848 um2 within its goal of 762,000 um2 (release 1.3: 4,900), and the trials of the fix
