@@ -758,3 +758,9 @@ ci-16
 
 ``.ci/run`` on a clean clone of commit 741a20c in ``/work``, with an empty environment apart from ``PATH``
 and ``PDK_ROOT``, passed in 9 minutes 50 seconds, beside run release-1.5's sign-off on the same machine.
+
+ci-17
+~~~~~
+
+``.ci/run`` on a clean clone of commit 2bc7331, the release commit of release 1.5, in ``/work``, with an empty
+environment apart from ``PATH`` and ``PDK_ROOT``, passed in 9 minutes 4 seconds.

@@ -25,7 +25,8 @@ The change in run `release-1.5` (`make doc/eco_layout.png`): its spare cells of 
 its 22 nets, highlighted over release 1.4's cells.
 
 Its build commit is 8bd7085, from which run `release-1.5` was made; 741a20c fixes the floorplan check's read of
-the list of used spares (no stage's result depends on it), and the release commit adds the run's figures.
+the list of used spares (no stage's result depends on it), and the release commit 2bc7331 adds the run's
+figures to `runs/signoff.csv` with the record; build release 1.5 from 2bc7331.
 The commits, in order:
 
 - The change plan and its review before the patch (19b56e9, bfed1ec, 02cc55e): `doc/change_plan.rst` names
@@ -294,8 +295,9 @@ generated test cases against their generator, an independent decode of every cas
 testbenches, the same on the patched copy of release 1.5 (`make eco_test`), `signoff run signoff/pje.toml
 --only lock,design,bench,coverage,mutants`, `signoff run signoff/pje_eco.toml --only lock,design,bench`, and
 the flow through detailed placement, spares included, with the equivalence check, the early sign-off and the
-floorplan check (pins, chains, scan enable and the spare rules). On a clean clone of commit 741a20c with an
-empty environment it took 9 minutes 50 seconds (run `ci-16`, beside a sign-off run on the same machine).
+floorplan check (pins, chains, scan enable and the spare rules). On a clean clone of release 1.5's release
+commit 2bc7331 with an empty environment it took 9 minutes 4 seconds (run `ci-17`), and 9 minutes 50 seconds
+on 741a20c beside a sign-off run on the same machine (run `ci-16`).
 
 `make finish views` builds the layout, GDS, netlists, abstract, SPEF, SDC per mode and a timing model
 per corner under `build/pje/`. `make signoff` rebuilds them and runs the sign-off command, the project's
