@@ -4,6 +4,13 @@ DESIGN ?= pje
 TOP ?= pje_top
 THREADS ?= 4
 
+# Speed grade at which the layout is built and measured; each sign-off configuration sets its own grade
+# (specification, Speed grades)
+GRADE ?= 120
+PJE_GRADE = $(GRADE)
+# The sign-off configurations, one a grade, of the one layout
+SIGNOFF_CONFIGS ?= $(DESIGN) $(DESIGN)_120
+
 BUILD ?= build
 TECH_DIR ?= $(BUILD)/tech
 RUN_DIR ?= $(BUILD)/$(DESIGN)
@@ -13,7 +20,7 @@ MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHP
 
 include tools/tools.mk
 
-export DESIGN TOP THREADS TECH_DIR RUN_DIR SDC RTL_FILES MACROS
+export DESIGN TOP THREADS TECH_DIR RUN_DIR SDC RTL_FILES MACROS PJE_GRADE
 
 TECH_FILES = $(addprefix $(TECH_DIR)/,tech.lef cells.lef slow.lib typ.lib fast.lib dont_use.txt \
 	layer_rc.tcl margins.tcl hold_cells.txt $(foreach macro,$(MACROS),$(macro).lef $(macro)_slow.lib $(macro)_typ.lib $(macro)_fast.lib))
@@ -31,6 +38,8 @@ all: detail_place
 PYTHON ?= $(if $(PJE_PYTHON),$(PJE_PYTHON),python3)
 SIGNOFF ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+# The other grades' configurations run the checks that the grade changes
+CI_GRADE_CHECKS ?= lock,design,bench
 
 ci: model_test unit_test bench_signoff flow_ci
 	@echo "ci: passed"
@@ -49,13 +58,18 @@ unit_test:
 bench:
 	bash tb/run_bench.sh
 
+# The sign-off command runs with no grade in its environment, so that each configuration times its own
 bench_signoff:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+	env -u PJE_GRADE $(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+	env -u PJE_GRADE $(SIGNOFF) run signoff/$(DESIGN)_120.toml --only $(CI_GRADE_CHECKS) --out $(BUILD)/signoff/ci_120
 
 flow_ci: detail_place equivalence early check_floorplan
 
 early: $(RUN_DIR)/4_detail_place.odb
-	bash scripts/check_constraints.sh $(RUN_DIR)/4_detail_place.def
+	for config in $(SIGNOFF_CONFIGS); do \
+		env -u PJE_GRADE PJE_SIGNOFF_CONFIG=signoff/$$config.toml bash scripts/check_constraints.sh \
+			$(RUN_DIR)/4_detail_place.def || exit 1; \
+	done
 
 # Stage hashes
 # A stage runs again when the content of its inputs changes. Each recipe below writes the sum of its inputs
@@ -112,7 +126,7 @@ refit_rc:
 synth: $(RUN_DIR)/1_synth.v
 
 $(RUN_DIR)/1_synth.sha256: $(TECH_FILES) FORCE
-	$(call input_hash,$(RTL_FILES) $(SDC) tools/synth.tcl $(TECH_FILES),$(TOP) $(RTL_FILES))
+	$(call input_hash,$(RTL_FILES) $(SDC) tools/synth.tcl $(TECH_FILES),$(TOP) $(RTL_FILES) grade $(GRADE))
 
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.sha256
 	@echo "make: synthesis of $(TOP), $(THREADS) threads"
@@ -127,7 +141,7 @@ floorplan: $(RUN_DIR)/2_floorplan.odb
 
 $(RUN_DIR)/2_floorplan.sha256: $(RUN_DIR)/1_synth.v FORCE
 	$(call input_hash,$< $(SDC) $(FLOW_LIB) flow/lib/floorplan.tcl $(BLOCK_SETUP) flow/$(DESIGN)/floorplan.tcl \
-		$(wildcard flow/$(DESIGN)/pins.tcl) $(TECH_FILES))
+		$(wildcard flow/$(DESIGN)/pins.tcl) $(TECH_FILES),grade $(GRADE))
 
 $(RUN_DIR)/2_floorplan.odb: $(RUN_DIR)/2_floorplan.sha256
 	$(call run_stage,floorplan,2_floorplan)
@@ -136,7 +150,7 @@ $(RUN_DIR)/2_floorplan.odb: $(RUN_DIR)/2_floorplan.sha256
 place: $(RUN_DIR)/3_place.odb
 
 $(RUN_DIR)/3_place.sha256: $(RUN_DIR)/2_floorplan.odb FORCE
-	$(call input_hash,$(RUN_DIR)/2_floorplan.def $(SDC) $(FLOW_LIB) flow/lib/place.tcl $(BLOCK_SETUP) $(TECH_FILES))
+	$(call input_hash,$(RUN_DIR)/2_floorplan.def $(SDC) $(FLOW_LIB) flow/lib/place.tcl $(BLOCK_SETUP) $(TECH_FILES),grade $(GRADE))
 
 $(RUN_DIR)/3_place.odb: $(RUN_DIR)/3_place.sha256
 	$(call run_stage,place,3_place)
@@ -145,7 +159,7 @@ $(RUN_DIR)/3_place.odb: $(RUN_DIR)/3_place.sha256
 detail_place: $(RUN_DIR)/4_detail_place.odb
 
 $(RUN_DIR)/4_detail_place.sha256: $(RUN_DIR)/3_place.odb FORCE
-	$(call input_hash,$(RUN_DIR)/3_place.def $(SDC) $(FLOW_LIB) flow/lib/detail_place.tcl $(BLOCK_SETUP) $(TECH_FILES))
+	$(call input_hash,$(RUN_DIR)/3_place.def $(SDC) $(FLOW_LIB) flow/lib/detail_place.tcl $(BLOCK_SETUP) $(TECH_FILES),grade $(GRADE))
 
 $(RUN_DIR)/4_detail_place.odb: $(RUN_DIR)/4_detail_place.sha256
 	$(call run_stage,detail_place,4_detail_place)
@@ -168,7 +182,9 @@ include flow/eco.mk
 # renews runs/signoff.csv after a change that moves the figures.
 signoff: finish views
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		env -u PJE_GRADE $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) measures || status=1; \
 	$(MAKE) check_views || status=1; \
 	echo "make: signoff status $$status"; \
@@ -184,6 +200,11 @@ slack_trace:
 	$(PYTHON) scripts/slack_trace.py --pick $(TRACE_COUNT) $(RUN_DIR)/measures $(TRACE_MODE) > $(TRACE_DIR)/endpoints.txt
 	PNR_RUN="$(PNR_RUN)" PYTHON=$(PYTHON) sh scripts/slack_trace.sh $(RUN_DIR) $(TECH_DIR) $(TRACE_DIR)/endpoints.txt \
 		$(TRACE_DIR) $(TRACE_MODE)
+
+# Setup endpoints by the speed grade plan's classes, on the stage GRADE_STAGE at the grade GRADE
+.PHONY: grade_classes
+grade_classes:
+	$(PNR_RUN) scripts/grade_classes.tcl
 
 # The project's own checks on the finished layout
 measures: finish

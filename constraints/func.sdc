@@ -1,7 +1,25 @@
 # IGNIMBRITE-PJE functional mode
 
+# Speed grade
+# The block signs off at two grades of the core clock (specification, Speed grades): 103 MHz (9.708 ns, 0.292 ns
+# of setup uncertainty) and 120 MHz (8.333 ns, 0.25 ns). PJE_GRADE, a Tcl or an environment variable, names the
+# grade; the sign-off configuration of each grade sets it, and the build sets it for the layout's grade. A
+# missing or unknown grade stops the read, so that no tool times the block at a grade that nobody chose.
+if {[info exists ::PJE_GRADE]} {
+    set grade $::PJE_GRADE
+} elseif {[info exists ::env(PJE_GRADE)]} {
+    set grade $::env(PJE_GRADE)
+} else {
+    error "func.sdc: no speed grade; set PJE_GRADE to 103 or 120"
+}
+switch -- $grade {
+    103 { set clk_period 9.708; set clk_setup_uncertainty 0.292 }
+    120 { set clk_period 8.333; set clk_setup_uncertainty 0.25 }
+    default { error "func.sdc: unknown speed grade '$grade'; PJE_GRADE is 103 or 120" }
+}
+
 # Clocks
-create_clock -name clk -period 9.708 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 12.5 [get_ports hclk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -13,7 +31,7 @@ set stage_margin 0.0
 if {[info exists ::pje_stage_margin]} {
     set stage_margin $::pje_stage_margin
 }
-set_clock_uncertainty -setup [expr {0.292 + $stage_margin}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {$clk_setup_uncertainty + $stage_margin}] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_clock_uncertainty -setup [expr {0.375 + $stage_margin}] [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
@@ -79,10 +97,11 @@ set_output_delay {*}$bus_clock -min 0.0 $ahb_outputs
 # Scan ports
 # Chains 0 to 14 run on clk and chain 15 on hclk, as the flow's setup assigns them, so each scan port is
 # timed against its own chain's clock, with 40% of the period outside the block as in shift mode. Here
-# scan_en is low and the values are never sampled, so only their wires are held to that budget.
+# scan_en is low and the values are never sampled, so only their wires are held to that budget. At 120 MHz 40%
+# of the period (3.33 ns) falls under the 3.4 ns that every other core port keeps, so the larger of the two holds.
 set core_scan_inputs [get_ports {scan_in[14:0]}]
 set core_scan_outputs [get_ports {scan_out[14:0]}]
-set core_scan_budget [expr {0.4 * 9.708}]
+set core_scan_budget [expr {max(3.4, 0.4 * $clk_period)}]
 set_input_delay {*}$core_clock -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_outputs
@@ -97,11 +116,11 @@ set_output_delay {*}$bus_clock -min 0.0 [get_ports {scan_out[15]}]
 # Bound every clk to hclk path to one clk period and drop its hold check. The paths carry Gray pointers,
 # request and acknowledge levels, and data held still until a synchronized qualifier reads it. One period
 # of the faster clock keeps two successive pointer codes from reaching a synchronizer together.
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Hold is meaningless between asynchronous clocks, and the synchronizers absorb any overlap
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Bound every hclk to clk path alike, for the same reason
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Drop the hold check of hclk to clk paths, which are synchronized alike
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
@@ -118,7 +137,7 @@ if {[info exists ::pje_synthesis_view]} {
 } else {
     # rst_n asserts asynchronously in both domains and is released through reset synchronizers. Bound its
     # assertion to one clk period, so that both domains enter reset within one cycle of the faster clock.
-    set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
     # The release of rst_n is retimed by its synchronizers, so it needs no hold check
     set_false_path -hold -from [get_ports rst_n]
     # hresetn resets the AHB side alone, through its own synchronizer. Bound its assertion to one hclk period.

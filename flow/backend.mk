@@ -15,7 +15,7 @@ cts: $(RUN_DIR)/5_cts.odb
 
 $(RUN_DIR)/5_cts.sha256: $(RUN_DIR)/4_detail_place.odb FORCE
 	$(call input_hash,$(RUN_DIR)/4_detail_place.def $(SDC) $(FLOW_LIB) flow/lib/cts.tcl $(BLOCK_SETUP) \
-		flow/$(DESIGN)/clock.tcl $(TECH_FILES) $(TECH_DIR)/hold_cells.txt)
+		flow/$(DESIGN)/clock.tcl $(TECH_FILES) $(TECH_DIR)/hold_cells.txt,grade $(GRADE))
 
 $(RUN_DIR)/5_cts.odb: $(RUN_DIR)/5_cts.sha256
 	$(call run_stage,cts,5_cts)
@@ -24,7 +24,7 @@ $(RUN_DIR)/5_cts.odb: $(RUN_DIR)/5_cts.sha256
 route: $(RUN_DIR)/7_route.odb
 
 $(RUN_DIR)/7_route.sha256: $(RUN_DIR)/5_cts.odb FORCE
-	$(call input_hash,$(RUN_DIR)/5_cts.def $(SDC) $(FLOW_LIB) flow/lib/route.tcl $(BLOCK_SETUP) $(TECH_FILES))
+	$(call input_hash,$(RUN_DIR)/5_cts.def $(SDC) $(FLOW_LIB) flow/lib/route.tcl $(BLOCK_SETUP) $(TECH_FILES),grade $(GRADE))
 
 $(RUN_DIR)/7_route.odb: $(RUN_DIR)/7_route.sha256
 	$(call run_stage,route,7_route)
@@ -34,7 +34,7 @@ eco: $(RUN_DIR)/8_eco.odb
 
 $(RUN_DIR)/8_eco.sha256: $(RUN_DIR)/7_route.odb FORCE
 	$(call input_hash,$(RUN_DIR)/7_route.def $(SDC) $(FLOW_LIB) flow/lib/eco.tcl $(BLOCK_SETUP) \
-		flow/$(DESIGN)/eco.tcl $(TECH_FILES) $(TECH_DIR)/hold_cells.txt)
+		flow/$(DESIGN)/eco.tcl $(TECH_FILES) $(TECH_DIR)/hold_cells.txt,grade $(GRADE))
 
 $(RUN_DIR)/8_eco.odb: $(RUN_DIR)/8_eco.sha256
 	$(call run_stage,eco,8_eco)
@@ -43,7 +43,7 @@ $(RUN_DIR)/8_eco.odb: $(RUN_DIR)/8_eco.sha256
 finish: $(RUN_DIR)/final.gds $(RUN_DIR)/final.png
 
 $(RUN_DIR)/final.sha256: $(RUN_DIR)/8_eco.odb FORCE
-	$(call input_hash,$(RUN_DIR)/8_eco.def $(MODE_SDC) $(FLOW_LIB) flow/lib/finish.tcl $(BLOCK_SETUP) $(TECH_FILES))
+	$(call input_hash,$(RUN_DIR)/8_eco.def $(MODE_SDC) $(FLOW_LIB) flow/lib/finish.tcl $(BLOCK_SETUP) $(TECH_FILES),grade $(GRADE))
 
 $(RUN_DIR)/final.odb $(RUN_DIR)/final.gds &: $(RUN_DIR)/final.sha256
 	$(call run_stage,finish,9_final)
@@ -61,7 +61,7 @@ $(VIEW_DIR)/$(TOP).gds: $(RUN_DIR)/final.gds
 	cp $< $@
 
 $(VIEW_DIR)/views.sha256: $(RUN_DIR)/final.odb FORCE
-	$(call input_hash,$(RUN_DIR)/final.def $(SDC) $(FLOW_LIB) flow/lib/finish.tcl $(BLOCK_SETUP) $(TECH_FILES))
+	$(call input_hash,$(RUN_DIR)/final.def $(SDC) $(FLOW_LIB) flow/lib/finish.tcl $(BLOCK_SETUP) $(TECH_FILES),grade $(GRADE))
 
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/views.sha256
 	@echo "make: $* timing model, $(THREADS) threads"

@@ -4,7 +4,6 @@ source [file join [file dirname [file normalize [info script]]] .. flow lib setu
 
 set work [expr {[info exists ::env(MEASURE_DIR)] ? $::env(MEASURE_DIR) : [file join $::flow(run) measures]}]
 set endpoint_count 1000
-set limit 0.291
 file mkdir $work
 
 proc fail {message} {
@@ -66,6 +65,7 @@ proc write_stage_slacks {stage file} {
     }
     set channel [open $file w]
     puts $channel "# $stage, margin [set ::$::flow(margin_variable)] ns, $source"
+    puts $channel "# period [format %.4f [get_property [get_clocks clk] period]]"
     dict for {endpoint value} $slacks {
         puts $channel [list $endpoint {*}$value]
     }
@@ -111,6 +111,21 @@ foreach mode $modes {
         }
     }
 }
+
+# Take the limit from the functional period of clk: 3% of it (specification, Speed grades)
+set period ""
+set channel [open [file join $work slack_func_final.txt]]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^# period ([0-9.]+)$} $line -> value]} {
+        set period $value
+    }
+}
+close $channel
+if {$period eq "" || $period <= 0} {
+    fail "the functional session wrote no period of clk"
+}
+set limit [expr {round(0.03 * $period * 1000.0) / 1000.0}]
+puts [format "slack_correlation: limit %.3f ns, 3%% of the functional period of %.3f ns" $limit $period]
 
 set worst_overall ""
 foreach mode $modes {

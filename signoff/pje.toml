@@ -22,6 +22,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { PJE_GRADE = "103" }
 
 [[mode]]
 name = "shift"
@@ -99,15 +100,14 @@ scheme = "qualified"
 from = ["u_write_fifo.g_entry[*].word"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written"
 
-# Release 1.6 goals
-# Power is 13% below release 1.4's 10.358 mW (run release-1.4), on the bench workload at the typical corner.
+# Release 1.7 goals at 103 MHz
+# Power is release 1.6's goal, 13% below release 1.4's 10.358 mW (run release-1.4), on the bench workload at the
+# typical corner at this grade's clock.
 [[goal]]
 figure = "power_mw"
 max = 9.0
 
-# Release 1.1's goal of 740,000 um2 of cells (8.2% below release 1.0's 806,044 um2, run release-1), plus the
-# 21,871 um2 of spare cells and their ties that the floorplan guide's spare plan gives, rounded up to the next
-# thousand, kept for release 1.6
+# Release 1.6's 762,000 um2 of cells, raised to 775,000 um2 for the one layout that closes at 120 MHz as well
 [[goal]]
 figure = "cell_area_um2"
-max = 762000
+max = 775000
