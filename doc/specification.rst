@@ -20,10 +20,10 @@ Names
    * - Item
      - Name
    * - level (flat, the only one)
-     - ``pje``, configured in ``signoff/pje.toml``
+     - ``pje``, configured in ``signoff/pje.toml`` (103 MHz) and ``signoff/pje_120.toml`` (120 MHz)
    * - top module
      - ``pje_top``
-   * - core clock, 103 MHz, period 9.708 ns
+   * - core clock, 103 MHz (9.708 ns) or 120 MHz (8.333 ns)
      - ``clk``
    * - AHB clock, 80 MHz, asynchronous to ``clk``
      - ``hclk``
@@ -267,11 +267,11 @@ other seven idle. A bank being loaded is never read. During a pass the banks of 
 every read advance, and no bank writes. The code-table SRAM follows the same rule for table writes
 and reads.
 
-The bank read sets the period. The period of 9.708 ns less 0.292 ns of uncertainty, 7.89 ns of access
-and 0.3 ns of scan-flop setup leaves 1.23 ns for the wire from ``A_DOUT`` and the clock skew between
-the SRAM's ``A_CLK`` and its read register. The read register is therefore placed beside each bank's
-pins. The SRAM clock pins can be clocked up to 0.5 ns before the read registers, because the address
-has over 8 ns to spare.
+The bank read sets the period. At 103 MHz the period of 9.708 ns less 0.292 ns of uncertainty, 7.89 ns
+of access and 0.3 ns of scan-flop setup leaves 1.23 ns for the wire from ``A_DOUT`` and the clock skew
+between the SRAM's ``A_CLK`` and its read register. The read register is therefore placed beside each
+bank's pins. At 120 MHz the same sum leaves -0.107 ns, so every SRAM is clocked ahead of its read
+registers (Speed grades).
 
 Clocks, resets and modes
 ------------------------
@@ -299,6 +299,120 @@ In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 
 domains, so no lockup latch is needed. ``scan_mode`` bypasses the reset synchronizers. Clock gates
 take ``scan_en`` on their test enable. Chains are stitched by location after the first global
 placement, at most 600 flops each.
+
+Speed grades
+------------
+
+The block is signed off at two grades of ``clk`` on one layout. Both keep ``hclk`` at 80 MHz, shift
+mode at 25 MHz and every port budget at its absolute figure. The layout is closed at 120 MHz, and
+``PJE_GRADE`` in the functional constraints names the grade that a tool times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Setup uncertainty
+     - Sign-off configuration
+   * - 103 MHz
+     - 9.708 ns
+     - 0.292 ns
+     - ``signoff/pje.toml``
+   * - 120 MHz
+     - 8.333 ns
+     - 0.25 ns
+     - ``signoff/pje_120.toml``
+
+The scan ports keep 40% of the period outside the block in functional mode, but never less than the
+3.4 ns of the other core ports, which is the larger figure at 120 MHz (3.33 ns).
+
+Paths at 8.333 ns
+~~~~~~~~~~~~~~~~~
+
+Release 1.6's routed layout was timed at 8.333 ns in two ways: with the sign-off's views and extraction
+(run r16-120), and with the flow's own, the kit's cell views and the finishing stage's parasitics. The
+table counts the setup endpoints within 0.3 ns of zero at the slow corner, by class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Sign-off's inputs: near, failing, worst
+     - Flow's inputs: near, failing, worst
+   * - Bank read (``A_DOUT`` to the read registers)
+     - 352, 0, +0.000 ns
+     - 352, 3, -0.038 ns
+   * - Read bus onward from the read registers
+     - 0
+     - 0
+   * - Flush decision and run count (``u_eob_corr``, ``u_classify.run_base``)
+     - 25, 1, -0.016 ns
+     - 36, 31, -0.430 ns
+   * - Clock-gate enables
+     - 5, 2, -0.191 ns
+     - 11, 6, -0.609 ns
+   * - Port paths
+     - 0
+     - 0
+   * - Other paths (mostly the classifier's token)
+     - 14, 0, +0.075 ns
+     - 59, 18, -0.357 ns
+
+The flow's view reads these paths about 0.4 ns slower than the sign-off's, and the flow must meet
+its own view as well. The flow at 8.333 ns with nothing else changed (trial t1 of the release 1.7
+record) met neither: after the clock tree, the bank reads were at -0.16 ns and the enable of the block
+register's gate at -0.74 ns, and global routing stopped at -1.79 ns against its goal.
+
+Budgets and fixes
+~~~~~~~~~~~~~~~~~
+
+Bank read
+  8.333 ns less 0.25 ns of uncertainty, 7.89 ns of derated access and 0.3 ns of setup leaves -0.107 ns
+  with the SRAM and its registers clocked together. The tree stage clocks each SRAM 0.40 ns ahead of
+  the mean of its read registers, which leaves about +0.29 ns before the derate of the clock branches
+  below their common point (about 0.13 ns on 1.3 ns of branch) and the wire from ``A_DOUT``. Placement
+  times each SRAM clock pin with the planned lead.
+
+Lead limit
+  The address, write data and enables into the SRAMs had at least 5.77 ns of setup slack at 9.708 ns,
+  so 4.40 ns at 8.333 ns. A lead takes its own size off that, and 0.70 ns, the limit, leaves 3.7 ns.
+  Hold into an early SRAM at the fast corner gains the lead. Hold at the read registers is the fast
+  access of 2.67 ns less the lead, far above the flops' hold time. The tree stage fails an SRAM that
+  leads by more than 0.70 ns.
+
+Building the lead
+  After the tree is built, each SRAM keeps a buffer of its own on its clock pin, and the tree stage
+  moves that buffer's input up the tree, one branch point at a time, until the SRAM leads by the
+  planned 0.40 ns. A move that would pass 0.70 ns or load a net beyond the fanout limit of 8 is not
+  made, and the stage reports each SRAM's lead.
+
+Clock-gate enables
+  A gate sits ahead of its registers by the depth of its subtree: 0.35 ns for 8 registers, about 0.65
+  ns for 32 to 75, 1.10 ns for the 419 of the skid or holding slot and 1.32 ns for the 847 of the block
+  register (trial t1, after the tree). The enables of the block register, skid and holding slots come
+  from the classifier's decision in the same cycle, through about 40 cells from the block register,
+  so that path loses the whole lead: 8.333 ns less 0.25 ns, 0.31 ns of gate setup, 0.55 ns of
+  clock-to-output and 1.32 ns of lead leaves about 5.9 ns of logic, against about 6.5 ns placed. The
+  fix is in the RTL: the block register takes one gate a group of four positions (16 gates of about 53
+  registers) and each of the skid and holding slots one a group of four lanes (8 gates of 52), which
+  gives back about 0.65 ns and 0.45 ns. The enables stay as they are, so no cycle changes.
+
+Flush decision and classifier window
+  These are logic depth. Release 1.6's netlist was mapped against 9.708 ns, so synthesis at 8.333 ns
+  comes first, and the RTL changes only if a trial still misses there. The flush decision stays one
+  cycle, with the buffer's fill pointer.
+
+Port paths
+  The budgets are absolute, so the block keeps 4.93 ns inside for ``s_axis`` and 4.43 ns for
+  ``m_axis`` at 8.333 ns. None was within 0.3 ns of zero on release 1.6's layout at 8.333 ns.
+
+Other cases
+  The crossings between ``clk`` and ``hclk`` are bounded to one ``clk`` period, 8.333 ns at 120 MHz,
+  which is still shorter than the ``hclk`` period, so two successive Gray codes never reach a
+  synchronizer together. The minimum reset of 4 ``hclk`` cycles (50 ns) is 6 ``clk`` cycles at 120 MHz
+  and covers the two-stage release in each domain. In shift mode the SRAMs are outside the chains, so
+  the lead only adds hold margin at their inputs. Splitting the gates adds no register stage, so the
+  first symbol still comes within 10 cycles of the scan start.
 
 Floorplan
 ---------
