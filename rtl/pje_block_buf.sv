@@ -164,13 +164,23 @@ module pje_block_buf
                                   value};
   end
 
-  // Slot registers, each loaded under its own clock gate
+  // Slot registers, each loaded under its own clock gates
+  // The skid and holding slots take one gate a group of four lanes. A single gate over a slot's 419
+  // registers sat 1.1 ns ahead of them in the clock tree, which the enable's path from the classifier
+  // cannot spare at 120 MHz; a gate over 52 registers sits about 0.65 ns ahead.
+  localparam int HALF_GROUPS = 8;
+  localparam int GROUP_BITS = LANES * LW / HALF_GROUPS;
+
   logic t_clk;
-  logic s_clk;
-  logic h_clk;
   logic h_load;
+  logic h_source_skid;
 
   assign h_load = h_from_t | h_from_s;
+
+  // Select the holding source from the registered queue state alone
+  // A full skid refills holding only in a DC scan, where a block takes one half, so the select
+  // never waits for the classifier's decision in the same cycle.
+  assign h_source_skid = s_valid & cfg_dc;
 
   pje_clock_gate u_transport_gate (
     .clk     (clk),
@@ -179,48 +189,54 @@ module pje_block_buf
     .gclk    (t_clk)
   );
 
-  pje_clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (s_from_t),
-    .scan_en (scan_en),
-    .gclk    (s_clk)
-  );
-
-  pje_clock_gate u_hold_gate (
-    .clk     (clk),
-    .enable  (h_load),
-    .scan_en (scan_en),
-    .gclk    (h_clk)
-  );
-
   always_ff @(posedge t_clk) begin
     t_data <= rd_lanes;
     t_comp <= rd_comp;
     t_last <= rd_last;
   end
 
-  always_ff @(posedge s_clk) begin
-    s_data <= t_data;
-    s_comp <= t_comp;
-    s_last <= t_last;
-  end
+  for (genvar g = 0; g < HALF_GROUPS; g++) begin : g_half_group
+    logic                  s_clk;
+    logic                  h_clk;
+    logic [GROUP_BITS-1:0] s_group;
+    logic [GROUP_BITS-1:0] h_group;
 
-  // Select the holding source from the registered queue state alone
-  // A full skid refills holding only in a DC scan, where a block takes one half, so the select
-  // never waits for the classifier's decision in the same cycle.
-  logic h_source_skid;
+    pje_clock_gate u_skid_gate (
+      .clk     (clk),
+      .enable  (s_from_t),
+      .scan_en (scan_en),
+      .gclk    (s_clk)
+    );
 
-  assign h_source_skid = s_valid & cfg_dc;
+    pje_clock_gate u_hold_gate (
+      .clk     (clk),
+      .enable  (h_load),
+      .scan_en (scan_en),
+      .gclk    (h_clk)
+    );
 
-  always_ff @(posedge h_clk) begin
-    if (h_source_skid) begin
-      h_data <= s_data;
-      h_comp <= s_comp;
-      h_last <= s_last;
-    end else begin
-      h_data <= t_data;
-      h_comp <= t_comp;
-      h_last <= t_last;
+    always_ff @(posedge s_clk) begin
+      s_group <= t_data[GROUP_BITS*g +: GROUP_BITS];
+    end
+
+    always_ff @(posedge h_clk) begin
+      h_group <= h_source_skid ? s_data[GROUP_BITS*g +: GROUP_BITS] : t_data[GROUP_BITS*g +: GROUP_BITS];
+    end
+
+    assign s_data[GROUP_BITS*g +: GROUP_BITS] = s_group;
+    assign h_data[GROUP_BITS*g +: GROUP_BITS] = h_group;
+
+    // Keep the tags with the first group
+    if (g == 0) begin : g_tags
+      always_ff @(posedge s_clk) begin
+        s_comp <= t_comp;
+        s_last <= t_last;
+      end
+
+      always_ff @(posedge h_clk) begin
+        h_comp <= h_source_skid ? s_comp : t_comp;
+        h_last <= h_source_skid ? s_last : t_last;
+      end
     end
   end
 
@@ -294,7 +310,6 @@ module pje_block_buf
   // In refinement scans the magnitude bits above the refinement bit are free and carry the count.
   logic x_valid;
   logic x_fresh;
-  logic x_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,25 +328,50 @@ module pje_block_buf
     end
   end
 
-  pje_clock_gate u_block_gate (
-    .clk     (clk),
-    .enable  (x_load),
-    .scan_en (scan_en),
-    .gclk    (x_clk)
-  );
+  // Load the block register under one clock gate a group of four positions
+  // A single gate over its 847 registers sat 1.3 ns ahead of them in the clock tree, and the enable
+  // comes from the classifier's decision in the same cycle. A gate over 53 registers sits about
+  // 0.65 ns ahead.
+  localparam int BLOCK_GROUPS = 16;
+  localparam int GROUP_POSITIONS = 64 / BLOCK_GROUPS;
 
-  always_ff @(posedge x_clk) begin
-    block_comp <= h_comp;
-    block_last <= h_last;
-    block_sig <= sig;
-    block_hist <= hist;
-    block_total0 <= window_total[0];
-    block_total1 <= window_total[1];
-    for (int p = 0; p < 64; p++) begin
-      if (cfg_refine && !cfg_dc) begin
-        block_data[11*p +: 11] <= {data[p][10], 4'b0, count_before[p], data[p][0]};
-      end else begin
-        block_data[11*p +: 11] <= data[p];
+  for (genvar g = 0; g < BLOCK_GROUPS; g++) begin : g_block_group
+    logic                          x_clk;
+    logic [GROUP_POSITIONS-1:0]    sig_group;
+    logic [GROUP_POSITIONS-1:0]    hist_group;
+    logic [GROUP_POSITIONS*11-1:0] data_group;
+
+    pje_clock_gate u_block_gate (
+      .clk     (clk),
+      .enable  (x_load),
+      .scan_en (scan_en),
+      .gclk    (x_clk)
+    );
+
+    always_ff @(posedge x_clk) begin
+      for (int i = 0; i < GROUP_POSITIONS; i++) begin
+        sig_group[i] <= sig[GROUP_POSITIONS*g+i];
+        hist_group[i] <= hist[GROUP_POSITIONS*g+i];
+        if (cfg_refine && !cfg_dc) begin
+          data_group[11*i +: 11] <= {data[GROUP_POSITIONS*g+i][10], 4'b0, count_before[GROUP_POSITIONS*g+i],
+                                     data[GROUP_POSITIONS*g+i][0]};
+        end else begin
+          data_group[11*i +: 11] <= data[GROUP_POSITIONS*g+i];
+        end
+      end
+    end
+
+    assign block_sig[GROUP_POSITIONS*g +: GROUP_POSITIONS] = sig_group;
+    assign block_hist[GROUP_POSITIONS*g +: GROUP_POSITIONS] = hist_group;
+    assign block_data[11*GROUP_POSITIONS*g +: 11*GROUP_POSITIONS] = data_group;
+
+    // Keep the block's tag and counts with the first group
+    if (g == 0) begin : g_tags
+      always_ff @(posedge x_clk) begin
+        block_comp <= h_comp;
+        block_last <= h_last;
+        block_total0 <= window_total[0];
+        block_total1 <= window_total[1];
       end
     end
   end
