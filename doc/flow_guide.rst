@@ -128,14 +128,14 @@ while the stage times setup (see `Stage margins`_).
      - ``flow/lib/finish.tcl``
      -
      - ``8_eco.odb``
-     - ``final.odb``, ``.def``, ``.gds``, ``.png``, and in ``views/`` the netlists, abstract, SPEF per corner and
-       SDC per mode
+     - ``final.odb``, ``.def``, ``.gds``, ``.png``, and in ``views/`` the netlists, abstract and SPEF per corner
      - none
    * - ``views``
-     - ``flow/lib/finish.tcl``, one session a corner
+     - ``flow/lib/finish.tcl``, one session a model or constraints file
      -
      - ``final.odb``
-     - ``views/<top>_<corner>.lib`` for slow, typ and fast
+     - ``views/<top>_<corner>.lib`` for slow, typ and fast and ``views/<top>_<mode>.sdc``, each at every
+       grade of ``VIEW_GRADES``
      - none
 
 ``make measures`` runs the project's own checks on the finished layout, among them the wire delay and slack

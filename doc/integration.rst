@@ -274,19 +274,29 @@ Hand-off views
 --------------
 
 ``make views`` builds every view into the ``views`` folder of the run, and ``make check_views`` checks
-them against the block.
+them against the block. The block signs off at two speed grades of ``clk``, 103 MHz and 120 MHz. The
+constraints of mode func and the timing models are written at each grade, and the 120 MHz files carry the
+suffix ``_120``. The 103 MHz files keep the names of earlier releases. The GDS, abstract, netlists and
+parasitics serve both grades.
 
-============================================ =======================================================
-File                                         Content
-============================================ =======================================================
-``pje_top.gds``                              layout, cells and SRAMs merged
-``pje_top.lef``                              abstract
-``pje_top.v``, ``pje_top_power.v``           routed netlist, without and with supply connections
-``pje_top_slow.lib``, ``_typ``, ``_fast``    timing model of each corner
-``pje_top_slow.spef``, ``_typ``, ``_fast``   parasitics of each corner
-``pje_top_func.sdc``, ``pje_top_shift.sdc``  constraints of each mode, as timed on the layout
-``pje_top_model_*.sdc``                      constraints from which each model was written
-============================================ =======================================================
+===================================================== =======================================================
+File                                                  Content
+===================================================== =======================================================
+``pje_top.gds``                                       layout, cells and SRAMs merged
+``pje_top.lef``                                       abstract
+``pje_top.v``, ``pje_top_power.v``                    routed netlist, without and with supply connections
+``pje_top_slow.lib``, ``_typ``, ``_fast``             timing model of each corner at 103 MHz
+``pje_top_slow_120.lib``, ``_typ_120``, ``_fast_120`` timing model of each corner at 120 MHz
+``pje_top_slow.spef``, ``_typ``, ``_fast``            parasitics of each corner
+``pje_top_func.sdc``, ``pje_top_func_120.sdc``        functional constraints at 103 and 120 MHz, as timed on
+                                                      the layout
+``pje_top_shift.sdc``                                 scan shift constraints, as timed on the layout
+``pje_top_model_*.sdc``                               constraints from which each model was written
+===================================================== =======================================================
+
+The two grades' models differ in the minimum period of ``clk``, which carries each grade's setup
+uncertainty. Their port arcs agree, because both are written from the same layout and parasitics. Take the
+model and constraints of the grade at which your chip runs ``clk``.
 
 Timing models
 -------------
@@ -308,8 +318,8 @@ above is left out entirely.
 
 The models leave out the following:
 
-* Clock uncertainty. The block's sign-off runs used 0.292 ns (``clk``) and 0.375 ns (``hclk``) for setup and
-  0.05 ns for hold, and your constraints must set your own.
+* Clock uncertainty. The block's sign-off runs used 0.292 ns (``clk`` at 103 MHz), 0.25 ns (``clk`` at
+  120 MHz) and 0.375 ns (``hclk``) for setup and 0.05 ns for hold, and your constraints must set your own.
 * Shift mode. The models are written in functional mode, so ``scan_en`` and ``scan_mode`` have no arcs.
   Time shift mode flat, with the netlist, the SPEF of each corner and ``pje_top_shift.sdc``.
 * ``ahb_htrans[0]`` and ``ahb_hwdata[31:24]``, which no register reads and which have no arcs.

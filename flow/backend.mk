@@ -5,6 +5,21 @@ PYTHON_EXE ?= python3
 VIEW_CORNERS = slow typ fast
 VIEW_DIR = $(RUN_DIR)/views
 MODE_SDC = $(sort $(wildcard $(dir $(SDC))*.sdc))
+MODES = $(basename $(notdir $(MODE_SDC)))
+
+# Speed grades of the views
+# Views of the base grade keep the names that they had before the block took a second grade, and those of
+# every other grade end in it (pje_top_slow_120.lib, pje_top_func_120.sdc). Modes outside GRADED_MODES take no
+# grade and have one constraints view.
+VIEW_GRADES = 103 120
+VIEW_BASE_GRADE = 103
+GRADED_MODES = func
+view_suffix = $(if $(filter $(VIEW_BASE_GRADE),$(1)),,_$(1))
+view_grade = $(or $(word 2,$(subst _, ,$(1))),$(VIEW_BASE_GRADE))
+VIEW_MODELS = $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(corner)$(call view_suffix,$(grade))))
+VIEW_MODES = $(foreach mode,$(MODES),$(if $(filter $(mode),$(GRADED_MODES)),\
+	$(foreach grade,$(VIEW_GRADES),$(mode)$(call view_suffix,$(grade))),$(mode)))
+VIEW_KEY = grades $(VIEW_GRADES) base $(VIEW_BASE_GRADE) graded $(GRADED_MODES)
 
 export ROUTE_TIME_LIMIT PYTHON_EXE
 
@@ -39,7 +54,7 @@ $(RUN_DIR)/8_eco.sha256: $(RUN_DIR)/7_route.odb FORCE
 $(RUN_DIR)/8_eco.odb: $(RUN_DIR)/8_eco.sha256
 	$(call run_stage,eco,8_eco)
 
-# Fill, GDS, netlist, abstract, parasitics, constraints per mode and the layout picture
+# Fill, GDS, netlists, abstract, parasitics and the layout picture
 finish: $(RUN_DIR)/final.gds $(RUN_DIR)/final.png
 
 $(RUN_DIR)/final.sha256: $(RUN_DIR)/8_eco.odb FORCE
@@ -53,24 +68,32 @@ $(RUN_DIR)/final.png: $(RUN_DIR)/final.odb
 		|| { tail -20 $(RUN_DIR)/final_picture.log; exit 1; }
 	@echo "make: layout picture $@"
 
-# Hand-off views: the finishing stage's netlists, abstract, parasitics and constraints, the GDS, and one
-# timing model for each corner, each written in a session of its own
-views: $(VIEW_DIR)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+# Hand-off views: the finishing stage's netlists, abstract and parasitics, the GDS, the constraints of each
+# mode and grade, and one timing model for each corner and grade, each written in a session of its own
+views: $(VIEW_DIR)/$(TOP).gds $(foreach name,$(VIEW_MODELS),$(VIEW_DIR)/$(TOP)_$(name).lib) \
+	$(foreach name,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(name).sdc)
 
 $(VIEW_DIR)/$(TOP).gds: $(RUN_DIR)/final.gds
 	cp $< $@
 
+# Every session sets its own grade, so the views hash names the view grades and not the build's GRADE
 $(VIEW_DIR)/views.sha256: $(RUN_DIR)/final.odb FORCE
-	$(call input_hash,$(RUN_DIR)/final.def $(SDC) $(FLOW_LIB) flow/lib/finish.tcl $(BLOCK_SETUP) $(TECH_FILES),grade $(GRADE))
+	$(call input_hash,$(RUN_DIR)/final.def $(MODE_SDC) $(FLOW_LIB) flow/lib/finish.tcl $(BLOCK_SETUP) $(TECH_FILES),$(VIEW_KEY))
 
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/views.sha256
-	@echo "make: $* timing model, $(THREADS) threads"
-	@VIEW_CORNER=$* $(PNR_RUN) flow/lib/finish.tcl > $(VIEW_DIR)/$*.log 2>&1 \
-		|| { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
+	@echo "make: $(firstword $(subst _, ,$*)) timing model at grade $(call view_grade,$*), $(THREADS) threads"
+	@VIEW_CORNER=$(firstword $(subst _, ,$*)) PJE_GRADE=$(call view_grade,$*) VIEW_FILE=$@ \
+		$(PNR_RUN) flow/lib/finish.tcl > $(VIEW_DIR)/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 	@grep -E "^flow: " $(VIEW_DIR)/$*.log
 
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/views.sha256
+	@echo "make: $(firstword $(subst _, ,$*)) constraints$(if $(filter $(firstword $(subst _, ,$*)),$(GRADED_MODES)), at grade $(call view_grade,$*))"
+	@VIEW_MODE=$(firstword $(subst _, ,$*)) PJE_GRADE=$(call view_grade,$*) VIEW_FILE=$@ \
+		$(PNR_RUN) flow/lib/finish.tcl > $(VIEW_DIR)/$*_sdc.log 2>&1 || { tail -20 $(VIEW_DIR)/$*_sdc.log; exit 1; }
+	@grep -E "^flow: " $(VIEW_DIR)/$*_sdc.log
+
 # The views against the block: abstract pins and obstructions against the layout, and each timing model
-# against flat timing of the routed block at its corner
+# against flat timing of the routed block at its corner and grade
 check_views: views
 	status=0; \
 	$(PYTHON_EXE) scripts/check_views.py $(RUN_DIR) || status=1; \

@@ -68,7 +68,7 @@ $(ECO_RUN_DIR)/8_eco.odb: $(ECO_RUN_DIR)/8_eco.sha256
 	@$(ECO_ENV) $(PNR_RUN) flow/lib/metal_eco.tcl > $(ECO_RUN_DIR)/8_eco.log 2>&1; status=$$?; \
 	grep -E "^(flow|metal|scan): " $(ECO_RUN_DIR)/8_eco.log; exit $$status
 
-# Fill, GDS, netlists, abstract, parasitics and constraints of the changed layout
+# Fill, GDS, netlists, abstract and parasitics of the changed layout
 eco_finish: $(ECO_RUN_DIR)/final.gds $(ECO_RUN_DIR)/final.png
 
 $(ECO_RUN_DIR)/final.sha256: $(ECO_RUN_DIR)/8_eco.odb FORCE
@@ -84,20 +84,28 @@ $(ECO_RUN_DIR)/final.png: $(ECO_RUN_DIR)/final.odb
 		|| { tail -20 $(ECO_RUN_DIR)/final_picture.log; exit 1; }
 	@echo "make: layout picture $@"
 
-# Timing models of the changed layout, one session a corner
-eco_views: $(ECO_VIEW_DIR)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib)
+# Timing models and constraints of the changed layout, one session each, at the base grade
+# The change was made on release 1.4's layout, which signed off at the base grade alone.
+eco_views: $(ECO_VIEW_DIR)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib) \
+	$(foreach mode,$(MODES),$(ECO_VIEW_DIR)/$(TOP)_$(mode).sdc)
 
 $(ECO_VIEW_DIR)/$(TOP).gds: $(ECO_RUN_DIR)/final.gds
 	cp $< $@
 
 $(ECO_VIEW_DIR)/views.sha256: $(ECO_RUN_DIR)/final.odb FORCE
-	$(call input_hash,$(ECO_RUN_DIR)/final.def $(SDC) $(METAL_LIB) flow/lib/finish.tcl $(BLOCK_SETUP) $(TECH_FILES))
+	$(call input_hash,$(ECO_RUN_DIR)/final.def $(MODE_SDC) $(METAL_LIB) flow/lib/finish.tcl $(BLOCK_SETUP) $(TECH_FILES),grade $(VIEW_BASE_GRADE))
 
 $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_VIEW_DIR)/views.sha256
 	@echo "make: $* timing model of the changed layout, $(THREADS) threads"
-	@VIEW_CORNER=$* $(ECO_ENV) $(PNR_RUN) flow/lib/finish.tcl > $(ECO_VIEW_DIR)/$*.log 2>&1 \
-		|| { tail -20 $(ECO_VIEW_DIR)/$*.log; exit 1; }
+	@VIEW_CORNER=$* PJE_GRADE=$(VIEW_BASE_GRADE) VIEW_FILE=$@ $(ECO_ENV) $(PNR_RUN) flow/lib/finish.tcl \
+		> $(ECO_VIEW_DIR)/$*.log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/$*.log; exit 1; }
 	@grep -E "^flow: " $(ECO_VIEW_DIR)/$*.log
+
+$(ECO_VIEW_DIR)/$(TOP)_%.sdc: $(ECO_VIEW_DIR)/views.sha256
+	@echo "make: $* constraints of the changed layout"
+	@VIEW_MODE=$* PJE_GRADE=$(VIEW_BASE_GRADE) VIEW_FILE=$@ $(ECO_ENV) $(PNR_RUN) flow/lib/finish.tcl \
+		> $(ECO_VIEW_DIR)/$*_sdc.log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/$*_sdc.log; exit 1; }
+	@grep -E "^flow: " $(ECO_VIEW_DIR)/$*_sdc.log
 
 # Extraction of a finished layout as the change's sign-off makes it, for the change's timing
 EXTRACT_RUN = $(VIEW_TOOL) -exit -no_splash -threads $(THREADS)

@@ -17,12 +17,14 @@ foreach stage {final views} {
     }
 }
 
-# Write the timing model of one corner
-# Each corner is written in a session of its own, because with several corners loaded every model takes the
-# slow corner's clock-to-output. The constraints lose their driving cells first, since the model would
-# otherwise count the clock port's driver into every arc.
+# Write the timing model of one corner at one grade
+# Each model is written in a session of its own, because with several corners loaded every model takes the
+# slow corner's clock-to-output. The grade comes from PJE_GRADE. The constraints lose their driving cells first,
+# since the model would otherwise count the clock port's driver into every arc.
 if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
+    set model $::env(VIEW_FILE)
+    set name [file rootname [file tail $model]]
     read_lef $tech/tech.lef
     read_lef $tech/cells.lef
     foreach macro $::flow(macros) {
@@ -37,17 +39,34 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set channel [open $::flow(sdc)]
     set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell\s}]
     close $channel
-    set model_sdc [file join $views ${top}_model_$corner.sdc]
+    set model_sdc [file join $views [string map [list ${top}_ ${top}_model_] $name].sdc]
     set channel [open $model_sdc w]
     puts $channel [join $lines \n]
     close $channel
     set ::flow(sdc) $model_sdc
     read_constraints views
     read_spef [file join $views ${top}_$corner.spef]
+    finish_stage views views
 
-    write_timing_model -library_name ${top}_$corner -cell_name $top [file join $views ${top}_$corner.lib]
-    puts "flow: wrote the $corner timing model [file join $views ${top}_$corner.lib]"
+    write_timing_model -library_name $name -cell_name $top $model
+    puts "flow: wrote the $corner timing model at grade $::env(PJE_GRADE) $model"
     report_clock_latency -digits 3
+    exit 0
+}
+
+# Write the constraints of one mode, at the grade of PJE_GRADE for a mode that takes one
+# The slow wires are read first, so that the port budgets take their reference registers from the extracted
+# clock tree as the sign-off does.
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    set ::flow(sdc) [file join [file dirname $::flow(sdc)] $mode.sdc]
+    read_stage final
+    read_spef [file join $views ${top}_slow.spef]
+    read_constraints views
+    finish_stage views views
+
+    write_sdc $::env(VIEW_FILE)
+    puts "flow: wrote the $mode constraints $::env(VIEW_FILE)"
     exit 0
 }
 
@@ -125,14 +144,6 @@ puts "flow: $constant_slews slew violations with the case analysis on [join $::f
 if {$constant_slews} {
     report_check_types -max_slew -violators
     flow_fail "$constant_slews slew violations on nets that case analysis holds constant"
-}
-
-# Write the constraints of each mode as timed on this layout
-foreach sdc [lsort [glob [file join [file dirname $::flow(sdc)] *.sdc]]] {
-    set mode [file rootname [file tail $sdc]]
-    read_sdc -mode $mode $sdc
-    write_sdc -mode $mode [file join $views ${top}_$mode.sdc]
-    puts "flow: wrote the $mode constraints [file join $views ${top}_$mode.sdc]"
 }
 
 # Merge the cell and SRAM layouts into the GDS

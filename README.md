@@ -377,8 +377,8 @@ equivalence check, the early sign-off and the floorplan check (pins, chains, sca
 rules). On a clean clone of release 1.6's build commit 63b7966 with an empty environment it took 8 minutes
 54 seconds (run `ci-23`), beside run release-1.6 on the same machine.
 
-`make finish views` builds the layout, GDS, netlists, abstract, SPEF, SDC per mode and a timing model
-per corner under `build/pje/`. `make signoff` rebuilds them and runs the sign-off command, the project's
+`make finish views` builds the layout, GDS, netlists, abstract, SPEF, SDC per mode and grade and a timing
+model per corner and grade under `build/pje/` (integration notes, Hand-off views). `make signoff` rebuilds them and runs the sign-off command, the project's
 own checks (`make measures`: the four-state reset check, the scan shift simulation, the wire-delay,
 slack and hold correlations, the channel use and the floorplan check) and the views check (`make
 check_views`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make bench` runs the top-level
