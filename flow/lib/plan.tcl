@@ -29,13 +29,26 @@ proc plan_gate_arrivals {} {
         incr count
     }
     puts "flow: $count clock gates clocked ahead of their registers by the planned lead"
+
+    # Clock the SRAMs ahead by the lead that the tree stage will build
+    if {[info exists ::flow(sram_lead)]} {
+        set count 0
+        foreach pin [all_registers -clock_pins -edge_triggered] {
+            if {[get_property [get_property $pin instance] is_memory]} {
+                set_clock_latency [expr {-$::flow(sram_lead)}] $pin
+                lappend ::flow(planned_pins) $pin
+                incr count
+            }
+        }
+        puts "flow: $count SRAM clock pins clocked ahead of their registers by the planned $::flow(sram_lead) ns"
+    }
 }
 
 # Drop the planned arrivals once the tree gives the real ones
 proc drop_planned_arrivals {} {
     if {[info exists ::flow(planned_pins)] && [llength $::flow(planned_pins)]} {
         unset_clock_latency $::flow(planned_pins)
-        puts "flow: planned arrivals dropped on [llength $::flow(planned_pins)] clock gates"
+        puts "flow: planned arrivals dropped on [llength $::flow(planned_pins)] clock gate and SRAM clock pins"
         set ::flow(planned_pins) {}
     }
 }
@@ -63,6 +76,22 @@ proc build_reset_trees {} {
     set ::flow(tree_cells) {}
     foreach net $roots {
         set sinks [collapse_buffers $net $net $::flow(reset_pin)]
+
+        # Take the net's other loads into the tree when they and the tree's top would pass the fanout limit
+        # Repair leaves the root alone, so it would never split them off.
+        set others {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend others $iterm
+            }
+        }
+        if {[llength $others] + 1 > $::flow(max_fanout)} {
+            foreach iterm $others {
+                $iterm disconnect
+            }
+            lappend sinks {*}$others
+            puts "flow: reset net [$net getName] has [llength $others] other loads, taken into its tree"
+        }
         build_tree $net $sinks reset
     }
     foreach name $::flow(tree_nets) {

@@ -2,7 +2,7 @@
 
 set skew_goal 0.20
 set insertion_goal 2.0
-set sram_lead_limit 0.5
+set sram_lead_limit $::flow(sram_lead_limit)
 
 # Time against the built tree with no setup miss left, post-CTS margin included
 set ::flow(goals.cts) {clk 0.0 hclk 0.0}
@@ -62,6 +62,74 @@ foreach pin $sram_pins {
     if {[llength $loads] != 1} {
         flow_fail "[get_full_name $pin] shares its clock net with [expr {[llength $loads] - 1}] other pins"
     }
+}
+
+# Clock each SRAM ahead of its read registers
+# Each SRAM's own clock buffer moves up the tree, one branch point at a time, until the SRAM leads the mean of
+# its read registers by the planned lead. A move that would pass the limit, or load a net to the fanout limit,
+# is not made.
+proc mean_read_arrival {pin} {
+    set sram [get_property $pin instance]
+    set registers {}
+    foreach output [get_pins -of_objects $sram -filter "direction == output"] {
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set cell [get_property $load instance]
+            if {[get_property [get_property $cell liberty_cell] is_sequential]} {
+                dict set registers [get_full_name $cell] $cell
+            }
+        }
+    }
+    if {![dict size $registers]} {
+        return ""
+    }
+    set latencies [lmap cell [dict values $registers] {
+        get_property [get_pins -of_objects $cell -filter "is_register_clock == 1"] arrival_max_rise
+    }]
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+proc tree_driver {net} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return ""
+    }
+    set cell [get_property [lindex $drivers 0] instance]
+    if {![string match $::flow(buffer_pattern) [get_property [get_property $cell liberty_cell] name]]} {
+        return ""
+    }
+    return $cell
+}
+
+set block [flow_block]
+foreach pin $sram_pins {
+    set name [get_full_name $pin]
+    set reads [mean_read_arrival $pin]
+    set own [tree_driver [get_nets -of_objects $pin]]
+    if {$reads eq "" || $own eq ""} {
+        puts "flow: $name has no read registers or no buffer of its own, left where the tree put it"
+        continue
+    }
+    set input [$block findITerm "[get_full_name $own]/$::flow(tree_input)"]
+    set moves 0
+    while {$reads - [get_property $pin arrival_max_rise] < $::flow(sram_lead)} {
+        set parent [tree_driver [get_nets -of_objects [get_pins [get_full_name $own]/$::flow(tree_input)]]]
+        if {$parent eq ""} break
+        set upper [[$block findITerm "[get_full_name $parent]/$::flow(tree_input)"] getNet]
+        if {[llength [get_pins -of_objects [get_nets [$upper getName]] -filter "direction == input"]] >= $::flow(max_fanout)} break
+        set lower [$input getNet]
+        $input disconnect
+        $input connect $upper
+        estimate_parasitics -placement
+        if {$reads - [get_property $pin arrival_max_rise] > $::flow(sram_lead_limit)} {
+            $input disconnect
+            $input connect $lower
+            estimate_parasitics -placement
+            break
+        }
+        incr moves
+    }
+    puts [format "flow: %-40s moved up %d branch points, leads its read registers by %.3f ns (plan %.2f)" \
+        $name $moves [expr {$reads - [get_property $pin arrival_max_rise]}] $::flow(sram_lead)]
 }
 
 # Delay the hclk tree to the insertion of clk
