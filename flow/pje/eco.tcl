@@ -26,39 +26,88 @@ proc worst_slack {delay} {
     return $worst
 }
 
-# Size each buffer that the slew repair put in for the load that it drives. The repair takes the weakest
+# Size each buffer that the slew repair put in by the timing of its load. The repair takes the weakest
 # buffer that meets the slew limit, and on a long net that is slow: in release 1.6's first layout a
 # sg13g2_buf_1 took 0.75 ns into 0.118 pF, after the tree stage had timed the net unbuffered, and the
-# estimate after the tree read two endpoints 0.42 ns optimistic (release 1.6 record). Each new buffer takes
-# the smallest size whose input capacitance, times the resizer's own ratio for buffers (9), covers its load,
-# and none is made smaller than the repair made it. A new net's load is read as the layout tool estimates it
-# after the repair, before the nets are routed again.
-set buffer_cap_ratio 9.0
-proc size_new_buffers {masters} {
-    set sizes {}
-    foreach cell [get_lib_cells -quiet sg13g2_buf_*] {
-        set input [lindex [get_lib_pins -of_objects $cell -filter "direction == input"] 0]
-        lappend sizes [list [get_property $cell name] [get_property $input capacitance]]
+# estimate after the tree read two endpoints 0.42 ns optimistic (release 1.6 record). Each size from the
+# repair's choice up is timed at the slow corner, from the driver's inputs to the buffer's loads, so that the
+# driver's own delay into the larger input counts. The smallest size within the tolerance of the fastest, whose
+# load slew stays inside the repair's 10% margin of the 1 ns limit, is kept. A buffer on a constant net has no
+# arrival and keeps the repair's size. A new net's load is read as the layout tool estimates it after the
+# repair, before the nets are routed again.
+set buffer_delay_tolerance 0.05
+set buffer_slew_limit 0.9
+proc worst_pin_value {pins property} {
+    set worst ""
+    foreach pin $pins {
+        foreach edge {rise fall} {
+            if {[catch {get_property $pin ${property}_$edge} value] || $value in {"" INF -INF}} continue
+            if {$worst eq "" || $value > $worst} {
+                set worst $value
+            }
+        }
     }
-    set sizes [lsort -real -index 1 $sizes]
-    set capacitance [concat {*}$sizes]
+    return $worst
+}
+proc size_new_buffers {masters} {
+    set areas {}
+    foreach cell [get_lib_cells -quiet sg13g2_buf_*] {
+        dict set areas [get_property $cell name] [get_property $cell area]
+    }
+    set sizes [dict keys [lsort -real -stride 2 -index 1 $areas]]
     set resized 0
     foreach inst [[flow_block] getInsts] {
-        if {[dict exists $masters [$inst getName]]} continue
+        set name [$inst getName]
+        if {[dict exists $masters $name]} continue
         set master [[$inst getMaster] getName]
         if {![string match sg13g2_buf_* $master]} continue
-        set load [get_property [get_nets -of_objects [get_pins [$inst getName]/X]] capacitance]
-        set choice [lindex $sizes end 0]
-        foreach size $sizes {
-            if {[lindex $size 1] * $::buffer_cap_ratio >= $load} {
-                set choice [lindex $size 0]
+
+        # Find the driver's inputs and the buffer's loads
+        set inputs {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]]] {
+            if {[get_property $pin direction] ne "output"} continue
+            foreach input [get_pins -of_objects [get_cells -of_objects $pin]] {
+                if {[get_property $input direction] eq "input"} {
+                    lappend inputs $input
+                }
+            }
+        }
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]]] {
+            if {[get_property $pin direction] eq "input"} {
+                lappend loads $pin
+            }
+        }
+        if {![llength $inputs] || ![llength $loads]} continue
+
+        # Time each size from the repair's choice up
+        set timed {}
+        foreach size [lrange $sizes [lsearch -exact $sizes $master] end] {
+            replace_cell $name $size
+            set start [worst_pin_value $inputs arrival_max]
+            set end [worst_pin_value $loads arrival_max]
+            set slew [worst_pin_value $loads slew_max]
+            if {$start eq "" || $end eq "" || $slew eq ""} break
+            lappend timed [list $size [expr {$end - $start}] $slew]
+        }
+        replace_cell $name $master
+        if {![llength $timed]} continue
+
+        # Keep the smallest size near the fastest
+        set fastest [tcl::mathfunc::min {*}[lmap entry $timed {lindex $entry 1}]]
+        set choice $master
+        foreach entry $timed {
+            lassign $entry size delay slew
+            if {$delay <= $fastest * (1 + $::buffer_delay_tolerance) && $slew <= $::buffer_slew_limit} {
+                set choice $size
                 break
             }
         }
-        # Never below the repair's own choice, which met the slew limit
-        if {[dict get $capacitance $choice] > [dict get $capacitance $master]} {
-            replace_cell [$inst getName] $choice
-            puts [format "flow: new buffer %s, %s to %s, load %.3f pF" [$inst getName] $master $choice $load]
+        set load [get_property [get_nets -of_objects [get_pins $name/X]] capacitance]
+        puts [format "flow: new buffer %s, %s to %s, load %.3f pF, %s" $name $master $choice $load \
+            [join [lmap entry $timed {format "%s %.3f ns" [lindex $entry 0] [lindex $entry 1]}] ", "]]
+        if {$choice ne $master} {
+            replace_cell $name $choice
             incr resized
         }
     }
