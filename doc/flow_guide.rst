@@ -498,7 +498,8 @@ Timing before routing is an estimate. At placement the clocks are ideal and ever
 and after the clock tree the wires are still estimated. The flow therefore adds an extra setup uncertainty
 at these stages, on top of the specification's 3% of the period, so that their slack is not more
 optimistic than the routed, extracted slack. The specification allows an optimism of at most 3% of the
-period on the 1,000 worst endpoints (0.291 ns on ``clk``).
+period on the 1,000 worst endpoints: 0.250 ns on ``clk`` at 120 MHz, the grade at which the layout is built
+(0.291 ns at 103 MHz). ``scripts/slack_correlation.tcl`` takes the limit from the functional period.
 
 When the flow reads the constraints for a stage, it sets the variable named by
 ``::flow(margin_variable)`` to that stage's margin, and the constraints add it to the setup uncertainty
@@ -519,21 +520,67 @@ these are the crossings between ``clk`` and ``hclk`` and the reset ports.
      - Runs
    * - placement
      - ``flow_place_margin``
-     - 1.05
-     - 0.89 (margins-E, functional and shift mode alike)
-     - 0.10, the spread between margins-D and -E at the same margin, rounded up to the value measured
-     - margins-D, -E
+     - 0.75
+     - 0.61 (t3 of release 1.7, functional mode, at 1.05)
+     - 0.10, the spread between margins-D and -E at the same margin, rounded up
+     - t3, t4
    * - after the clock tree
      - ``flow_cts_margin``
+     - 0.39
+     - 0.27 (t3, both modes, at 0.36)
+     - 0.12, the spread between margins-A and -B at the same margin
+     - t3, t4
+
+Release 1.7 measured the needs again at 8.333 ns, on the flow with the SRAM clocks' lead and the block
+buffer's split gates (release 1.7 record). At the margins of 1.05 and 0.36 ns, which rested on the runs at
+9.708 ns below, trial t3 needed 0.61 and 0.27 ns. The placement margin came down to 0.75 ns and the margin
+after the tree went up to 0.39 ns. Trial t4 checked them at the values they set: it needed 0.47 and 0.13 ns
+(optimism -0.031 and -0.013 ns), and its routed slack was +0.293 ns in the flow against +0.151 ns in t3.
+
+.. list-table:: Needs at 8.333 ns, limit 0.250 ns
+   :header-rows: 1
+
+   * - Run
+     - Placement margin (ns)
+     - Post-CTS margin (ns)
+     - Placement need, functional / shift (ns)
+     - Post-CTS need, functional / shift (ns)
+     - Routed clk slack (ns, flow)
+   * - t3
+     - 1.05
+     - 0.36
+     - 0.61 / 0.51
+     - 0.27 / 0.27
+     - +0.151
+   * - t4
+     - 0.75
+     - 0.39
+     - 0.47 / 0.47
+     - 0.13 / 0.10
+     - +0.293
+
+The values at 9.708 ns were 1.05 and 0.36 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Value (ns)
+     - Largest need on the closing flow (ns)
+     - Runs
+   * - placement
+     - 1.05
+     - 0.89 (margins-E, functional and shift mode alike)
+     - margins-D, -E
+   * - after the clock tree
      - 0.36
      - 0.24 (margins-A, at a margin of 0.30)
-     - 0.12, the spread between margins-A and -B at the same margin
      - margins-A, -B, -D, -E
 
 Each need is measured on a routed run with ``scripts/slack_correlation.tcl``. The slack of the stage, with its
 margin, is compared with the routed slack of the slow view on the 1,000 worst routed endpoints of each mode,
 and the largest optimism of those timed by a clock is taken. On such an endpoint a larger margin lowers the
-optimism by the same amount, so the need is the margin in force plus that optimism less 0.291 ns. The need
+optimism by the same amount, so the need is the margin in force plus that optimism less the limit. The need
 also moves with the margin, since the margin decides how much placement repairs, so the value is checked at
 the margin it sets.
 
