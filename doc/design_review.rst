@@ -622,3 +622,135 @@ Gates                                      Slow setup Slow hold Fast setup Fast 
 
 A formal equivalence proof against release 1.5 and the new gates' shift-mode timing were not run in the
 review; the sign-off's equivalence check proves the changed netlist against the changed RTL.
+
+
+Speed grade review
+------------------
+
+The speed grade plan (specification, Speed grades) was reviewed with the block buffer's gate split (commit
+1a251c1) and the flow's SRAM lead (``flow/lib/plan.tcl``, ``flow/pje/clock.tcl``, ``flow/pje/setup.tcl``),
+against trial t2, which was built with both at 120 MHz. The reviewer had no part in the plan. The sign-off's
+timing of t2 at both grades and of release 1.6 at 8.333 ns was read endpoint by endpoint. The reviewer's own
+OpenSTA run on t2's database and slow-corner extraction, with the sign-off's libraries and ``PJE_GRADE=120``,
+gave the SRAM leads and the gate enables and matches the sign-off's figures. The testbench ran on a scratch
+clone at ``PERIOD_NS=8.333``, the latency and workload tests ran on the RTL before the split, and
+equivalence checking compared the old and new ``pje_block_buf``. Nothing was committed.
+
+===== ============================================== ======== ============================================ ==========================================
+Case  Failing case                                   Severity Fix                                          Test or run
+===== ============================================== ======== ============================================ ==========================================
+G1    ``u_bank7`` leads its read registers by 0.225  medium   Fail the tree stage when a bank leads by     every bank at 0.40 ns or more in the tree
+      ns after the tree (moved up 1 branch point)             less than the plan after the hclk delay and  stage's check lines of ``5_cts.log``, and
+      and 0.205 ns routed, and ``u_bank0`` by 0.304           detailed placement, and where a move is      the sign-off's worst ``u_bank*.rd_data``
+      ns routed, against the planned 0.40 ns, and             refused short of the plan (the log does not  setup slack at 8.333 ns on the rebuilt
+      the tree stage goes on. By the plan's budget            say whether by the fanout or the lead        layout
+      bank 7 then misses by about 0.03 ns. It passes          limit), give the SRAM's buffer a new branch
+      at +0.179 ns (``u_bank7.rd_data[10]``, the              buffer one level up instead of stopping.
+      worst setup of the block) only because the              Restate the bank read budget with the access
+      sign-off view gives 7.674 ns of derated access          at the real load and slew
+      at 4.9 fF and 0.05 ns of clock slew, 0.216 ns
+      under the plan's 7.89 ns
+G2    The plan says that the tree stage fails an     low      ``flow_fail`` in the final check loop for a  the tree stage run with the limit set
+      SRAM that leads by more than 0.70 ns.                   lead above ``sram_lead_limit``               below the code-table SRAM's lead (0.622
+      ``clock.tcl`` only adds "more than 0.70 ns                                                           ns) must stop
+      early" to its report line, and its move loop
+      checks the limit before the hclk delay and
+      detailed placement, which moved ``u_bank0`` by
+      0.087 ns
+G3    The lead limit rests on at least 5.77 ns of    low      Restate the limit's basis from the trial's   the sign-off's worst ``A_MEN`` and
+      setup slack into the SRAM inputs at 9.708 ns.           enable path (11 cells, 3.94 ns of data path) ``A_REN`` setup slack at both grades
+      In the trial ``u_bank5.u_sram.u_macro/A_REN``
+      from ``u_block_buf.read_advance`` has 4.788 ns
+      at 9.708 ns and 3.455 ns at 8.333 ns with a
+      lead of 0.452 ns, which gives about 3.2 ns at
+      the limit, not 3.7 ns. Nothing fails
+G4    Outside the seven cases. The trial fails the   medium   Find why the step left these loads on the    the sign-off's electrical check on the
+      sign-off's fanout check at every corner and             root, for example because repair added the   rebuilt trial, with 0 pins over the fanout
+      mode: ``_24911_/X`` drives 11 pins against the          rebuffers after it ran, and check the root's limit
+      limit of 8. It is the root of reset net                 fanout again after each repair
+      ``_00906_``, whose tree (3 buffers over 15
+      pins) leaves 10 other loads on the root, among
+      them two rebuffers. The logs never report the
+      new reset-tree step in ``plan.tcl`` taking
+      those loads in. Release 1.6 at 8.333 ns had no
+      fanout violation
+===== ============================================== ======== ============================================ ==========================================
+
+Note that the sign-off run of t2 gives FAIL. Its slack, clock and constraint checks pass, the fanout check of
+G4 fails, and its other checks were not run.
+
+Cases worked without a fault:
+
+* Bank read. The plan's sums hold (+1.23 ns at 9.708 ns, -0.107 ns at 8.333 ns with no lead). The worst
+  ``u_bankN.rd_data`` setup slack is +0.179 ns at 8.333 ns and +1.512 ns at 9.708 ns. At 8.333 ns 88 of the
+  704 read endpoints are within 0.3 ns and none fails. The worst path takes 7.674 ns of access, 0.319 ns of
+  setup and 0.063 ns of reconvergence credit, and the branch derates cost about 0.15 ns against the plan's
+  0.13 ns. The leads are listed below.
+* Address, write data and enables into the early banks. Setup at the slow corner is at least 5.260 ns
+  (``A_ADDR``), 4.714 ns (``A_DIN``) and 3.455 ns (``A_REN``, see G3) at 8.333 ns, and 6.593, 6.047 and 4.788 ns
+  at 9.708 ns. Hold at the fast corner is the same at both grades, at least 0.058 ns (``u_bank2`` ``A_ADDR[9]``),
+  0.051 ns (``u_bank0`` ``A_DIN[47]``, the worst hold of the block) and 0.155 ns (``u_bank1`` ``A_REN``). At
+  the fast corner ``u_bank0``'s clock comes 0.043 ns ahead of its write data register, so the lead adds little
+  there, and the 0.38 ns hold time of the SRAM sets the margin.
+* Flush decision and fill pointer. Only ``pje_block_buf.sv`` changed in ``rtl/`` since release 1.6.
+  ``flush_due`` and ``fill`` still load from ``fill + tail_count`` at the same edge, so the decision stays one
+  cycle. Worst setup at 8.333 ns is +0.984 ns (``u_classify.run_base_copy[20]``), +1.001 ns
+  (``u_eob_corr.u_append_gate``) and +1.098 ns (``u_eob_corr.append_active``), against -0.016 ns on release
+  1.6's layout. It is +2.317 ns at 9.708 ns.
+* Clock-gate enables at 8.333 ns, slow corner. The 16 ``g_block_group[*].u_block_gate`` have +0.836 ns, the 8
+  ``u_skid_gate`` +0.741 ns, the 8 ``u_hold_gate`` +0.783 ns, ``u_eob_corr.u_append_gate`` +1.001 ns,
+  ``u_transport_gate`` +3.731 ns and the 180 ``clockgate$_N`` cells +1.260 ns. Release 1.6 had -0.191 ns at
+  ``u_skid_gate``. The worst enable hold is +0.176 ns at the fast corner. The split is functionally identical.
+  Equivalence checking found the release 1.6 block buffer and the new one equal (registers free, not paired one
+  to one, any power-up state, glitches not checked). All 12 runs of the testbench pass at 8.333 ns, and the
+  latency and workload logs of the old and new RTL agree line by line (``script_cycles`` 18,357 in both).
+* First symbol. The latency test passes at 8.333 ns. ``FIRST_CODE`` is 8 for a first-block symbol at positions
+  0 to 31 and 9 at positions 32 to 63, and 14 only for a scan whose first three blocks are empty. The values are
+  the same before the split.
+* Crossings. Both ``set_max_delay`` bounds are one ``clk`` period, 8.333 ns at 120 MHz, with hold dropped. The
+  read pointer is launched in ``clk``, so its bound equals its own period rather than being shorter, but its
+  worst arrival uses 1.14 ns (``u_write_fifo.u_read_pointer_sync.stage1[0]``, slack 7.194 ns). The held write
+  data has 4.383 ns to spare (``u_write_fifo.g_entry[3].word[41]`` to ``u_regs.sticky[5]``). The minimum reset
+  of 50 ns is 6.0 ``clk`` cycles at 120 MHz. ``reset_core``, ``reset_ahb``, ``reset_both`` and ``roundtrip``
+  pass at 8.333 ns on seeds 21 to 30 (40 runs, hclk phases from 1.656 to 12.275 ns), with the bench's 50 ns
+  resets.
+* Scan shift. At 25 MHz the shift mode's worst hold is +0.051 ns at the fast corner and +0.205 ns at the slow
+  corner, on the same ``u_bank0`` write data path as in functional mode. The read registers' scan inputs have
+  +0.089 ns of hold, and the worst shift setup is +20.843 ns.
+
+The two banks that lead least are the two worst bank reads. Leads are over the mean clock arrival of each SRAM's
+read registers at the slow corner. The first two columns are the tree stage's own figures (``5_cts.log``),
+after the move and at the end of the stage, and the slacks are the sign-off's.
+
+============================ ===== ============ ====== ================ ================
+SRAM                         Move  End of stage Routed Read at 8.333 ns Read at 9.708 ns
+============================ ===== ============ ====== ================ ================
+``u_bank0``                  0.413 0.326        0.304  +0.200           +1.533
+``u_bank1``                  0.457 0.462        0.451  +0.472           +1.805
+``u_bank2``                  0.570 0.559        0.543  +0.444           +1.777
+``u_bank3``                  0.489 0.489        0.485  +0.484           +1.817
+``u_bank4``                  0.476 0.458        0.446  +0.413           +1.746
+``u_bank5``                  0.480 0.486        0.452  +0.475           +1.808
+``u_bank6``                  0.452 0.452        0.439  +0.402           +1.735
+``u_bank7``                  0.225 0.225        0.205  +0.179           +1.512
+``u_huff_lookup.u_code_ram`` 0.622 0.622        0.614  +1.065           +2.398
+============================ ===== ============ ====== ================ ================
+
+The histogram SRAM has no read registers in the block's netlist and keeps the tree's clock. The scan shift
+simulation through the chains and a sweep of every hclk phase were not run.
+
+Closing the findings
+~~~~~~~~~~~~~~~~~~~~
+
+G1 and G2 are closed in the tree stage (``flow/pje/clock.tcl``). A net already at the fanout limit is passed
+over for the branch point above it, and the stage fails any SRAM whose lead ends the stage outside 0.30 to
+0.70 ns. The check was seen to fail on trial t4's placed database twice: with the least lead set to 0.60 ns
+all nine SRAMs with read registers failed it, and with the limit set to 0.45 ns the moves stopped short and
+the stage failed SRAMs at about 0.20 ns (``u_bank0``, 2 and 4 among them). On trial t4 every SRAM leads by 0.42 to 0.53 ns at the end of the stage. The bank read budget
+now gives the access at the real load (specification, Speed grades).
+
+G3 is closed in the plan, which now takes the lead limit's basis from the read enable's 3.46 ns on trial t2.
+
+G4 was found on trial t2 and closed in trial t3, before this review reported: a reset tree now takes the root
+net's other loads when they and the tree's top would pass the fanout limit, and the sign-off's electrical
+check passed at both grades on t3 and t4.

@@ -370,21 +370,26 @@ Bank read
   8.333 ns less 0.25 ns of uncertainty, 7.89 ns of derated access and 0.3 ns of setup leaves -0.107 ns
   with the SRAM and its registers clocked together. The tree stage clocks each SRAM 0.40 ns ahead of
   the mean of its read registers, which leaves about +0.29 ns before the derate of the clock branches
-  below their common point (about 0.13 ns on 1.3 ns of branch) and the wire from ``A_DOUT``. Placement
+  below their common point (about 0.15 ns on 1.3 ns of branch) and the wire from ``A_DOUT``. The 7.89 ns
+  is the access at the largest load and input slew of the SRAM's table. At the read register's 5 fF and
+  a clock slew of 0.05 ns the derated access is 7.67 ns, which gives back another 0.22 ns. Placement
   times each SRAM clock pin with the planned lead.
 
-Lead limit
-  The address, write data and enables into the SRAMs had at least 5.77 ns of setup slack at 9.708 ns,
-  so 4.40 ns at 8.333 ns. A lead takes its own size off that, and 0.70 ns, the limit, leaves 3.7 ns.
-  Hold into an early SRAM at the fast corner gains the lead. Hold at the read registers is the fast
-  access of 2.67 ns less the lead, far above the flops' hold time. The tree stage fails an SRAM that
-  leads by more than 0.70 ns.
+Lead bounds
+  The address, write data and enables into the SRAMs had at least 5.77 ns of setup slack at 9.708 ns on
+  release 1.6. The worst of them is the read enable from ``u_block_buf.read_advance``, 3.46 ns at 8.333 ns
+  with a lead of 0.45 ns on trial t2, so about 3.2 ns at a lead of 0.70 ns, the limit. Hold into an early
+  SRAM at the fast corner gains the lead, and the SRAM's own hold time sets that margin. Hold at the read
+  registers is the fast access of 2.67 ns less the lead, far above the flops' hold time. The least lead,
+  0.30 ns, still leaves the bank read about +0.28 ns by the sums above. The tree stage fails an SRAM
+  whose lead ends the stage outside 0.30 to 0.70 ns.
 
 Building the lead
   After the tree is built, each SRAM keeps a buffer of its own on its clock pin, and the tree stage
   moves that buffer's input up the tree, one branch point at a time, until the SRAM leads by the
-  planned 0.40 ns. A move that would pass 0.70 ns or load a net beyond the fanout limit of 8 is not
-  made, and the stage reports each SRAM's lead.
+  planned 0.40 ns. A net already at the fanout limit of 8 is passed over for the branch point above it,
+  and a move that would pass 0.70 ns is taken back. The stage reports each SRAM's lead after the move
+  and again at its end.
 
 Clock-gate enables
   A gate sits ahead of its registers by the depth of its subtree: 0.35 ns for 8 registers, about 0.65

@@ -111,11 +111,14 @@ foreach pin $sram_pins {
     }
     set input [$block findITerm "[get_full_name $own]/$::flow(tree_input)"]
     set moves 0
-    while {$reads - [get_property $pin arrival_max_rise] < $::flow(sram_lead)} {
-        set parent [tree_driver [get_nets -of_objects [get_pins [get_full_name $own]/$::flow(tree_input)]]]
-        if {$parent eq ""} break
+    set parent [tree_driver [get_nets -of_objects [get_pins [get_full_name $own]/$::flow(tree_input)]]]
+    while {$parent ne "" && $reads - [get_property $pin arrival_max_rise] < $::flow(sram_lead)} {
+        # Pass over a net that is already at the fanout limit, to the branch point above it
         set upper [[$block findITerm "[get_full_name $parent]/$::flow(tree_input)"] getNet]
-        if {[llength [get_pins -of_objects [get_nets [$upper getName]] -filter "direction == input"]] >= $::flow(max_fanout)} break
+        set parent [tree_driver [get_nets [$upper getName]]]
+        if {[llength [get_pins -of_objects [get_nets [$upper getName]] -filter "direction == input"]] >= $::flow(max_fanout)} {
+            continue
+        }
         set lower [$input getNet]
         $input disconnect
         $input connect $upper
@@ -177,10 +180,9 @@ foreach clock $::flow(clocks) {
         [expr {$spread <= $skew_goal ? "" : ", spread MISSED"}]]
 }
 
-# Compare each SRAM clock pin with its read registers
-# The address has over 8 ns to spare, so an SRAM may be clocked up to 0.5 ns ahead of the registers that take
-# its read data. An SRAM that comes late takes the time out of the 1.2 ns left for the read wire, which the
-# worst read slack shows.
+# Check each SRAM's lead over its read registers
+# The lead must end the stage inside its bounds, after the hclk delay and legalization have moved the tree.
+# The read slack printed beside it carries the stage margin.
 foreach pin $sram_pins {
     set paths [find_timing_paths -from $pin -path_delay max]
     if {![llength $paths]} continue
@@ -204,4 +206,8 @@ foreach pin $sram_pins {
     puts [format "flow: %-32s leads its %3d read registers by %6.3f ns, worst read slack %6.3f ns%s" \
         [get_full_name $pin] [dict size $registers] $lead $read_slack \
         [expr {$lead <= $sram_lead_limit ? "" : ", more than $sram_lead_limit ns early"}]]
+    if {$lead > $sram_lead_limit || $lead < $::flow(sram_lead_least)} {
+        flow_fail [format "%s leads its read registers by %.3f ns, outside %.2f to %.2f ns" \
+            [get_full_name $pin] $lead $::flow(sram_lead_least) $sram_lead_limit]
+    }
 }

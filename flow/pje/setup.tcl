@@ -156,9 +156,10 @@ set ::flow(gate_lead) {0.39 0.60 0.66}
 
 # SRAM clocks
 # At 120 MHz the bank read holds only with each SRAM clocked ahead of its read registers (specification,
-# Speed grades). The tree stage builds a lead of 0.40 ns and fails above 0.70 ns, and placement times the
-# SRAM clock pins with the planned lead.
+# Speed grades). The tree stage builds a lead of 0.40 ns and fails an SRAM that ends the stage outside 0.30 to
+# 0.70 ns, and placement times the SRAM clock pins with the planned lead.
 set ::flow(sram_lead) 0.40
+set ::flow(sram_lead_least) 0.30
 set ::flow(sram_lead_limit) 0.70
 set ::flow(reset_pin) RESET_B
 set ::flow(buffer_pattern) {sg13g2_buf_*}
