@@ -214,6 +214,7 @@ measures: finish
 	$(PNR_RUN) scripts/wire_correlation.tcl || status=1; \
 	$(PNR_RUN) scripts/slack_correlation.tcl || status=1; \
 	$(PNR_RUN) scripts/hold_correlation.tcl || status=1; \
+	$(PNR_RUN) scripts/flow_timing.tcl || status=1; \
 	$(PNR_RUN) scripts/channel_use.tcl || status=1; \
 	$(PNR_RUN) scripts/check_floorplan.tcl || status=1; \
 	echo "make: measures status $$status"; \
