@@ -36,8 +36,9 @@ Insertion delay, slow corner    2.0 ns       The 5% early and late derates act o
                                              over 0.1 ns on paths between the far ends of the band.
 Slew at register clock pins     about 0.09   The builder's own aim at the slow corner, which keeps the
                                 ns           typical corner well inside sign-off's 150 ps.
-SRAM clock ahead of its read    0 to 0.5 ns  The address has over 8 ns to spare. Every picosecond that
-registers                                    an SRAM comes late is taken from the read path.
+SRAM clock ahead of its read    0.40 ns,     At 120 MHz the bank read holds only with the SRAM ahead.
+registers                       0.30 to 0.70 The bounds come from the read path and the SRAM inputs
+                                             (specification, Speed grades).
 =============================== ============ ==========================================================
 
 Port budgets count from the mean clock arrival at the port registers. The constraints are therefore read a
@@ -53,12 +54,21 @@ therefore has a tree buffer of its own. The script checks every SRAM clock net a
 a buffer of the same size to any SRAM pin that shares its net, and fails the stage if one still does.
 
 The read registers of a bank sit behind the bank's own clock gate, so their branch is one gate deeper than
-the SRAM's. The tree builder balances gated branches against free ones, and the SRAM then comes out level
-with its registers or slightly ahead of them. The script reports, for each SRAM, the mean arrival at the
-registers that take its read data less the arrival at its clock pin, and the worst setup slack of its read
-paths. Note that a lead above 0.5 ns is flagged, because the address path then starts to lose its spare
-time. A small lag shows up as less read slack, and the timing repair that follows the tree takes it into
-account.
+the SRAM's, and the tree builder leaves the SRAM level with them or slightly ahead. At 120 MHz that is not
+enough, so the script then moves each SRAM's own buffer up the tree, one branch point at a time, until the SRAM
+leads the mean of its read registers by 0.40 ns. A net already at the fanout limit is passed over for the
+branch point above it, and a move that would lead by more than 0.70 ns is taken back. Placement times the SRAM
+clock pins with the planned lead, so that its repair does not chase the bank reads.
+
+At the end of the stage the script reports, for each SRAM, its lead over its read registers and the worst
+setup slack of its read paths, with the stage margin, and fails the stage if a lead lies outside 0.30 to 0.70
+ns. On release 1.7's layout the leads are 0.42 to 0.53 ns (trial t4). The histogram SRAM has no read registers
+in the netlist and keeps the tree's clock.
+
+Note that each move loads a branch of the register tree. The spread of the register arrivals was 0.179 ns
+after the tree without the moves (trial t1), and is 0.244 ns on release 1.7's layout (trial t4) against the
+goal of 0.20 ns. The stage reports that as a miss and goes on, and sign-off's clock check, which holds the
+port registers within 300 ps of their mean, passes.
 
 Repair after the tree
 ---------------------
