@@ -10,6 +10,49 @@ from that run. The clock, reset and insertion delay figures come from release 1.
 b975a92) and were not measured again on release 1.1, so take the insertion delays from the release 1.1
 models, which carry them.
 
+Release 1.7
+-----------
+
+Release 1.7 is one new layout that signs off at two speed grades of ``clk``: 103 MHz (9.708 ns) and 120 MHz
+(8.333 ns). ``hclk`` stays at 80 MHz, shift mode at 25 MHz, and every port budget keeps its absolute figure
+(3.4, 3.9 and 6.3 ns outside the block). The layout keeps release 1.6's outline, pins, SRAM places and supply
+grid (``scripts/compare_base.py --new-spares`` against release 1.6's final DEF). For integration the following
+changed:
+
+* Take every hand-off view of release 1.7. Choose the constraints and timing models by the grade at which
+  your chip runs ``clk``:
+
+  ======== =========================================== ============================================
+  Grade    Constraints                                 Timing models
+  ======== =========================================== ============================================
+  103 MHz  ``pje_top_func.sdc``, ``pje_top_shift.sdc``  ``pje_top_slow.lib``, ``_typ``, ``_fast``
+  120 MHz  ``pje_top_func_120.sdc``,                   ``pje_top_slow_120.lib``, ``_typ_120``,
+           ``pje_top_shift.sdc``                       ``_fast_120``
+  ======== =========================================== ============================================
+
+  The GDS, abstract, netlists and parasitics serve both grades. The shift constraints are the same at both.
+* Set the clock uncertainty of ``clk`` for setup to at least 0.25 ns at 120 MHz or 0.292 ns at 103 MHz, as
+  the block's sign-off did, and 0.05 ns for hold at both.
+* Each SRAM is clocked ahead of the registers that take its read data, by 0.42 to 0.53 ns at the slow
+  corner in the tree stage's estimate (clock tree guide), so the earliest sinks of ``clk`` are SRAM clock
+  pins. The views sessions report these rising insertion delays, over every sink with the SRAM clock pins:
+
+  ====== =============== =============== ===============
+  Clock  Slow (ns)       Typical (ns)    Fast (ns)
+  ====== =============== =============== ===============
+  clk    1.078 to 1.985  0.676 to 1.257  0.448 to 0.841
+  hclk   1.697 to 1.988  1.058 to 1.269  0.705 to 0.867
+  ====== =============== =============== ===============
+
+  Balance your tree to the release 1.7 models, which carry them.
+* The block draws POWER103 mW at 103 MHz and POWER120 mW at 120 MHz on the bench workload at the typical
+  corner (release 1.6: 8.136 mW at 103 MHz). Budget your supply for the grade you run.
+* The register map and the interface are release 1.6's. The block buffer's clock gates are split into
+  groups (one gate of its block register became 16, and one gate of each of its skid and holding slots
+  became 8), so the netlist and the scan chains are new. Take the chain record of release 1.7
+  (``3_place.chains``, 16 chains) for your patterns.
+* The minimum reset of 4 ``hclk`` cycles (50 ns) is 6 ``clk`` cycles at 120 MHz and covers both domains.
+
 Release 1.6
 -----------
 
@@ -203,13 +246,18 @@ Clocks and resets
 The two clocks are asynchronous to each other. The minimum pulse widths and periods are those of the slow
 model, so they hold at every corner.
 
-=========== ========== ================================ ================ ==============
-Port        Frequency  Least high and low pulse (ns)    Model's minimum  Use
-                                                        period (ns)
-=========== ========== ================================ ================ ==============
-``clk``     103 MHz    0.650, 0.494                     8.935            core, streams
-``hclk``    80 MHz     0.385, 0.461                     6.935            AHB slave
-=========== ========== ================================ ================ ==============
+=========== =========== ================================ ================ ==============
+Port        Frequency   Least high and low pulse (ns)    Model's minimum  Use
+                                                         period (ns)
+=========== =========== ================================ ================ ==============
+``clk``     103 or 120  0.650, 0.494                     8.083 (103 MHz   core, streams
+            MHz                                          model), 8.041
+                                                         (120 MHz model)
+``hclk``    80 MHz      0.385, 0.461                     6.935            AHB slave
+=========== =========== ================================ ================ ==============
+
+The minimum periods of ``clk`` are those of release 1.7's slow models. The 120 MHz model's is lower by the
+difference of the two grades' setup uncertainty. The other figures are release 1.0's.
 
 ``rst_n`` resets the core and ``hresetn`` the AHB protocol logic. Both are active low, assert
 asynchronously and are released through synchronizers in their own domain. Each must stay asserted for
