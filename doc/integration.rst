@@ -35,7 +35,8 @@ changed:
   the block's sign-off did, and 0.05 ns for hold at both.
 * Each SRAM is clocked ahead of the registers that take its read data, by 0.42 to 0.53 ns at the slow
   corner in the tree stage's estimate (clock tree guide), so the earliest sinks of ``clk`` are SRAM clock
-  pins. The views sessions report these rising insertion delays, over every sink with the SRAM clock pins:
+  pins. The views sessions of run release-1.7 report these rising insertion delays, over every sink with the
+  SRAM clock pins:
 
   ====== =============== =============== ===============
   Clock  Slow (ns)       Typical (ns)    Fast (ns)
@@ -45,7 +46,7 @@ changed:
   ====== =============== =============== ===============
 
   Balance your tree to the release 1.7 models, which carry them.
-* The block draws POWER103 mW at 103 MHz and POWER120 mW at 120 MHz on the bench workload at the typical
+* The block draws 8.247 mW at 103 MHz and 9.332 mW at 120 MHz on the bench workload at the typical
   corner (release 1.6: 8.136 mW at 103 MHz). Budget your supply for the grade you run.
 * The register map and the interface are release 1.6's. The block buffer's clock gates are split into
   groups (one gate of its block register became 16, and one gate of each of its skid and holding slots

@@ -885,3 +885,68 @@ ci-24
 
 ``.ci/run`` on a clean clone of commit ad347af, release 1.6's release commit, in ``/work``, with an empty
 environment apart from ``PATH`` and ``PDK_ROOT``, passed in 7 minutes 11 seconds.
+
+
+r16-120
+~~~~~~~
+
+Release 1.6's routed layout (run release-1.6's build folder, from 63b7966) timed at 8.333 ns:
+``signoff run signoff/pje_120.toml --only slack`` with the run folder pointed at it (worst setup -0.191 ns,
+hold +0.043 ns, 4 endpoints failing), and ``make grade_classes`` on its final database with the finishing
+stage's slow parasitics (the flow's view). The specification's section Speed grades gives both by class.
+
+
+ci-26
+~~~~~
+
+``.ci/run`` on a clean clone of commit 61d7cb8, the lock step of release 1.7, in ``/work``, with an empty
+environment apart from ``PATH`` and ``PDK_ROOT``, passed. Its time was not taken.
+
+
+r17-t1 to r17-t5
+~~~~~~~~~~~~~~~~
+
+The trials of release 1.7, each the full flow from synthesis at 8.333 ns with ``make finish THREADS=4`` in the
+main clone: t1 on 61d7cb8, t2 on 1a251c1 with the SRAM lead not yet committed, t3 on fd442f1, t4 on
+c9f5a42 (with 43e147b), t5 on 8b2dd76. Each was timed with ``signoff run ... --only`` on a copy of its run
+folder (slack, clocks, electrical, sdc; power from t3 on) at both grades, and t3 and t4 with ``make views
+measures``. t5's final DEF equals t4's (SHA-256 ``7c20e10e74aa…``). The release 1.7 record gives the figures.
+
+
+review-1.7
+~~~~~~~~~~
+
+The review of the speed grade plan by a reviewer with no part in it, on trial t2: the sign-off's endpoint
+tables at both grades, an own OpenSTA run on t2's database with the sign-off's inputs, the testbench at 8.333 ns
+(12 runs, and 40 reset and round-trip runs on seeds 21 to 30), the latency and workload tests on the RTL before
+and after the gate split, and an equivalence check of the old and new block buffer. Findings G1 to G4 are in
+the design review.
+
+
+t4-120
+~~~~~~
+
+A whole ``signoff run signoff/pje_120.toml`` on trial t4's run folder, before the release run: 29 passed, and
+the record check failed because ``runs/signoff.csv`` had no row of ``pje_120`` yet (DRC 2,698 s). Setup
++0.321 ns, hold +0.046 ns, power 9.332 mW, cell area 758,500 um2, mutants 29 of 30 and 19 of 20 with survivors
+22 and 90.
+
+
+ci-27
+~~~~~
+
+``.ci/run`` on a clean clone of commit 67d3588, release 1.7's build commit, in ``/work``, with an empty
+environment apart from ``PATH`` and ``PDK_ROOT``, passed in 7 minutes 33 seconds.
+
+
+release-1.7
+~~~~~~~~~~~
+
+Release 1.7's release run: a clean clone of the build commit 67d3588 in ``/work``, with ``build/`` linked to an
+empty folder under ``/var/cache``, ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` (93 minutes; SIGNOFF PASS of
+``pje`` and of ``pje_120``, 29 passed each; ``make measures`` status 1 on the wire-delay row alone; ``make
+check_views`` passed at both grades), then ``signoff run signoff/pje.toml --release`` (17.7 minutes) and
+``signoff run signoff/pje_120.toml --release`` (14.8 minutes) in the same clone (SIGNOFF PASS, 30 passed each),
+then ``make doc/layout.png`` and ``scripts/power_breakdown.py`` on the 103 MHz power run. Its final DEF is
+trial t4's byte for byte. Figures in ``runs/signoff.csv``, the release 1.7 record and the excerpts
+``runs/release-1.7-make.txt`` and ``runs/release-1.7.txt``.

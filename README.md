@@ -5,7 +5,86 @@ of quantized DCT coefficients, 4:2:0, received on a 64-bit AXI4-Stream, and code
 into the entropy-coded segments of a progressive JPEG stream under a script that firmware loads over
 AHB-Lite. It examines 32 coefficients and emits one symbol a cycle, and gives firmware a histogram
 of every scan's symbols to build the code tables from. The block is implemented flat on IHP SG13G2
-at 103 MHz with ten SRAM macros.
+with ten SRAM macros, and one layout signs off at two speed grades of its core clock, 103 MHz and
+120 MHz.
+
+## Release 1.7
+
+Release 1.7 is one new layout of the block, closed at 120 MHz (8.333 ns) and signed off at both speed grades of
+`clk`: `signoff/pje.toml` at 103 MHz and `signoff/pje_120.toml` at 120 MHz. `hclk` stays at 80 MHz, shift
+mode at 25 MHz, and every port budget keeps its absolute figure. The layout keeps release 1.6's outline, pins,
+SRAM places and supply grid (`scripts/compare_base.py --new-spares` against release 1.6's final DEF). The speed
+grade plan (specification, Speed grades) timed release 1.6 at 8.333 ns by class and found the time in two
+places, which release 1.7 fixes at their cause:
+
+- The bank read leaves -0.107 ns at 8.333 ns with the SRAM and its read registers clocked together. The tree
+  stage now clocks each SRAM 0.40 ns ahead of its read registers by moving the SRAM's own clock buffer up the
+  tree, and fails an SRAM whose lead ends outside 0.30 to 0.70 ns (clock tree guide).
+- The block buffer's clock gates over its block register (847 registers) and its skid and holding slots (419
+  each) sat 1.32 and 1.10 ns ahead of their registers, and their enables come from the classifier's decision
+  in the same cycle. The RTL now splits them into 16, 8 and 8 gates on the same enables, each about 0.65 ns
+  ahead. No cycle changed.
+
+The flush decision and the classifier's other paths met after synthesis at the grade's period, so their RTL
+is unchanged. The stage margins were derived again at 8.333 ns (flow guide), the slack correlation takes its
+limit from the period (3%, 0.250 ns), and the hand-off views are written at both grades (integration notes).
+
+![Finished layout](doc/layout.png)
+
+The finished layout of run `release-1.7` (`make doc/layout.png`).
+
+Its build commit is 67d3588, from which run `release-1.7` was made, and its release commit is the commit
+that adds the run's figures of both configurations to `runs/signoff.csv` with the record and these notes;
+the commit after it names the release commit and its CI run here.
+The commits, in order (release 1.7 record, Commits):
+
+- The lock step (61d7cb8): the lock's 120 MHz limits, `signoff/pje_120.toml`, the grade in the functional
+  constraints (`PJE_GRADE`), both configurations in `make signoff`, `early` and CI.
+- The grade plan (d67060d), before any flow change, then the RTL (1a251c1), the views at both grades
+  (aeabaef), the SRAM lead and a reset tree fix (fd442f1), the route length study and the ECO stage's
+  buffers sized by timing (9dadc87, 43e147b), the stage margins (c9f5a42), the review's closures (8b2dd76)
+  and the flow's own final timing in the measures (85c8406).
+
+**Signed off:** run `release-1.7`, a clean clone of 67d3588 built with `make signoff SIGNOFF_FLAGS=--record
+THREADS=4`, gave `SIGNOFF PASS pje` and `SIGNOFF PASS pje_120` (29 passed each), and `signoff run --release`
+on each configuration in the same clone gave `SIGNOFF PASS pje: 30 passed` and `SIGNOFF PASS pje_120: 30
+passed` with the release bars (excerpts in `runs/release-1.7-make.txt` and `runs/release-1.7.txt`). Power is
+8.247 mW at 103 MHz (goal at most 9.0) and 9.332 mW at 120 MHz (goal at most 10.2), and the cell area 758,499
+um2 (goal at most 775,000); the goals check passes all of them at both grades. The project's own checks pass:
+the four-state reset check, the shift simulation through all 16 chains with the 78 spare flops off them, the
+slack correlation at placement and after the tree in both modes (-0.031 and -0.013 ns against 0.250 ns), the
+flow's own final timing at both corners and grades, the floorplan check, the views check at both grades and
+the base comparison against release 1.6's final DEF. CI passed on the build commit (run `ci-27`, 7 minutes 33
+seconds).
+
+**Open:** the wire-delay correlation (16.1% on the worst layer against 90%) stays in `signoff/pending`, so
+`make signoff` ends with status 1 on that row alone. The flow closes on the kit's cell views (0.1.4), the
+sign-off reads the open flow's copy (0.1.3); both are given below. Known weaknesses lists the rest.
+
+### Release 1.7 against release 1.6
+
+| Figure | Release 1.6 | Release 1.7 | Run |
+|---|---|---|---|
+| Sign-off at 103 MHz (`pje`) | SIGNOFF PASS, and with the release bars | SIGNOFF PASS, and with the release bars | release-1.6, release-1.7 |
+| Sign-off at 120 MHz (`pje_120`) | not closed: setup -0.191 ns at 8.333 ns | SIGNOFF PASS, and with the release bars | r16-120, release-1.7 |
+| Worst setup slack, sign-off (func, slow) | +1.142 ns at 103 MHz | +1.654 ns at 103 MHz, +0.321 ns at 120 MHz | release-1.6, release-1.7 |
+| Worst hold slack, sign-off (fast) | +0.043 ns | +0.046 ns at both grades | release-1.6, release-1.7 |
+| Flow's own final timing at 8.333 ns (kit's views 0.1.4) | slow setup -0.609 ns | slow setup +0.293 ns, hold +0.123 ns; fast setup +3.229 ns, hold +0.033 ns | release-1.7 (`make measures`) |
+| Power, bench workload, typical | 8.136 mW at 103 MHz (goal 9.0) | 8.247 mW at 103 MHz (goal 9.0), 9.332 mW at 120 MHz (goal 10.2) | release-1.6, release-1.7 |
+| Standard-cell area without fill | 761,549 um2 (goal 762,000) | 758,499 um2 (goal 775,000) | release-1.6, release-1.7 |
+| Cells at synthesis (sign-off's count) | 30,785 | 30,821 | release-1.6, release-1.7 |
+| Wire length | 3,720,110 um | 3,468,282 um | release-1.6, release-1.7 |
+| Slack correlation, worst optimism at placement and after the tree | 0.134, 0.133 ns (limit 0.291) | -0.031 ns at placement, -0.013 ns after the tree (pessimistic, both modes) (limit 0.250) | release-1.6, release-1.7 |
+| Wire-delay correlation, worst layer | 21.4% within 10% | 16.1% within 10% (**missed**, target 90%) | release-1.6, release-1.7 |
+| SRAM clocks ahead of their read registers (tree stage) | 0.02 to 0.15 ns | 0.42 to 0.53 ns | release-1.6, release-1.7 |
+| Mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 in control | release-1.6, release-1.7 |
+| Spare groups | 87, none in use | 78, none in use | release-1.6, release-1.7 |
+| Scan chains, shift simulation | 16 of 16 | 16 of 16 | release-1.6, release-1.7 |
+| Hand-off views against the block | 0 misses at 103 MHz, closest 47.9 ps inside | 0 misses of 69 timing quantities at each grade and the abstract's pins; closest 40.0 ps inside | release-1.6, release-1.7 |
+
+The release record (`runs/release_1_7.rst`) gives the grade plan's classes before and after, the trials, the
+release run and what failed on the way; excerpts of the runs are in `runs/release-1.7-make.txt` and
+`runs/release-1.7.txt`.
 
 ## Release 1.6
 
@@ -334,31 +413,33 @@ review or a failing test, named in its commit. Release 1.1 changes no RTL. Relea
 
 ## Targets and results
 
-The table gives release 1.6's layout, from run `release-1.6`: a clean clone of the build commit 63b7966, built
-and signed off with `make signoff SIGNOFF_FLAGS=--record THREADS=4`, which ran the sign-off command, `make
-measures` and `make check_views`, then checked with `signoff run signoff/pje.toml --release` (figures in
-`runs/signoff.csv`, excerpts in `runs/release-1.6-make.txt` and `runs/release-1.6.txt`).
+The table gives release 1.7's layout, from run `release-1.7`: a clean clone of the build commit 67d3588, built
+and signed off with `make signoff SIGNOFF_FLAGS=--record THREADS=4`, which ran the sign-off command on both
+configurations, `make measures` and `make check_views`, then checked with `signoff run --release` on each
+(figures in `runs/signoff.csv`, excerpts in `runs/release-1.7-make.txt` and `runs/release-1.7.txt`). Where
+a row has two figures, the first is `pje` (103 MHz) and the second `pje_120` (120 MHz).
 
-| Target | Specification | Measured (release-1.6) | State |
+| Target | Specification | Measured (release-1.7) | State |
 |---|---|---|---|
-| Setup, every mode and corner, extracted, 5% OCV, 3% uncertainty | slack >= 0 | +1.142 ns (func, slow) | met |
-| Hold, every mode, slow and fast, 50 ps uncertainty | slack >= 0 | +0.043 ns (fast) | met |
-| Slew, capacitance, fanout | Liberty's and 1 ns | electrical check passes, scan enable included | met |
-| Port budgets from the mean clock arrival | 3.4, 3.9, 6.3 ns | sdc and constrained checks pass | met |
-| Static IR drop per rail | 3% | 0.0625% VDD, 0.052% VSS, supplies ideal at the TopMetal1 pins | met |
+| Setup, every mode and corner, extracted, 5% OCV, 3% uncertainty | slack >= 0 at 9.708 and 8.333 ns | +1.654 ns at 103 MHz, +0.321 ns at 120 MHz (func, slow) | met |
+| Hold, every mode, slow and fast, 50 ps uncertainty | slack >= 0 | +0.046 ns (fast) | met |
+| Flow's own final timing, kit's cell views, 8.333 ns | setup and hold >= 0 at both corners | slow +0.293 ns / +0.123 ns, fast +3.229 ns / +0.033 ns (setup / hold) | met |
+| Slew, capacitance, fanout | Liberty's and 1 ns | electrical check passes at both grades | met |
+| Port budgets from the mean clock arrival | 3.4, 3.9, 6.3 ns | sdc and constrained checks pass at both grades | met |
+| Static IR drop per rail | 3% | 0.035% VDD, 0.035% VSS, supplies ideal at the TopMetal1 pins | met |
 | Outline | die at most 3,750,000 um2 | 3,743,528 um2 (3868.56 x 967.68 um), release 1.1's | met |
 | Starting utilization | 46% | 45.1% | met |
-| Size | about 31,000 cells | 30,785 at synthesis | met |
-| Power, bench workload, typical corner | at most 9.0 mW (`signoff/pje.toml` goal) | 8.136 mW | met |
-| Cell area | at most 762,000 um2 (`signoff/pje.toml` goal) | 761,549 um2 | met |
-| Script cycles, ten scans, both passes | under 40,000 | 18,357 (pauses between passes 34,708) | met |
-| Wire-delay correlation | 90% of nets over 200 um within 10%, per layer | 21.4% on the worst layer at global route | **missed** |
-| Slack correlation, 1,000 worst endpoints, both modes | no more optimistic than routed by 0.291 ns | 0.134 ns at placement, 0.133 ns after the tree, in both modes | met |
+| Size | about 31,000 cells | 30,821 at synthesis | met |
+| Power, bench workload, typical corner | at most 9.0 mW at 103 MHz, 10.2 mW at 120 MHz | 8.247 mW, 9.332 mW | met |
+| Cell area | at most 775,000 um2 | 758,499 um2 | met |
+| Script cycles, ten scans, both passes | under 40,000 | 18,357 at both grades | met |
+| Wire-delay correlation | 90% of nets over 200 um within 10%, per layer | 16.1% on the worst layer at global route | **missed** |
+| Slack correlation, 1,000 worst endpoints, both modes | no more optimistic than routed by 3% of the period (0.250 ns) | -0.031 ns at placement, -0.013 ns after the tree (pessimistic, both modes) | met |
 | DRC, LVS, antennas | clean | clean | met |
-| Coverage | 90% of lines and branches | 99.92% lines, 98.81% branches | met |
+| Coverage | 90% of lines and branches | 99.92% lines, 98.82% branches; 99.69%, 98.63% at 120 MHz | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | met |
-| Scan | every flop on a chain of at most 600 | 16 chains of at most 418, shift simulation passes on all 16; the 87 unused spare flops are off the chains by plan | met |
-| Hand-off views | agree with the block | timing within 5% or 50 ps, closest 47.9 ps inside; abstract 0 misses | met |
+| Scan | every flop on a chain of at most 600 | 16 chains of at most 418, shift simulation passes on all 16; the 78 unused spare flops are off the chains by plan | met |
+| Hand-off views | agree with the block, at both grades | 0 misses of 69 timing quantities at each grade and the abstract's pins; closest 40.0 ps inside | met |
 
 The locked size limit, `cells = 62000`, is twice the requirements' estimate of about 31,000 cells.
 The design is judged here against the requirements' figure.
@@ -372,19 +453,24 @@ The test command is
 which `.ci/run` calls after installing what the tests import. It runs the model's tests, the
 generated test cases against their generator, an independent decode of every case, the unit
 testbenches (the gating bench among them), `signoff run signoff/pje.toml --only
-lock,design,bench,coverage,mutants`, and the flow through detailed placement, spares included, with the
-equivalence check, the early sign-off and the floorplan check (pins, chains, scan enable and the spare
-rules). On a clean clone of release 1.6's build commit 63b7966 with an empty environment it took 8 minutes
-54 seconds (run `ci-23`), beside run release-1.6 on the same machine.
+lock,design,bench,coverage,mutants` and `signoff run signoff/pje_120.toml --only lock,design,bench`, and the
+flow through detailed placement, spares included, with the equivalence check, the early sign-off of both
+configurations and the floorplan check (pins, chains, scan enable and the spare rules). On a clean clone of
+release 1.7's build commit 67d3588 with an empty environment it took 7 minutes 33 seconds (run `ci-27`).
+
+The layout is built at the grade that `GRADE` names, 120 by default, and each sign-off configuration sets its
+own grade for the functional constraints (`PJE_GRADE`). `make grade_classes` lists a stage's setup endpoints
+by the speed grade plan's classes.
 
 `make finish views` builds the layout, GDS, netlists, abstract, SPEF, SDC per mode and grade and a timing
-model per corner and grade under `build/pje/` (integration notes, Hand-off views). `make signoff` rebuilds them and runs the sign-off command, the project's
-own checks (`make measures`: the four-state reset check, the scan shift simulation, the wire-delay,
-slack and hold correlations, the channel use and the floorplan check) and the views check (`make
+model per corner and grade under `build/pje/` (integration notes, Hand-off views). `make signoff` rebuilds
+them and runs the sign-off command on both configurations, the project's own checks (`make measures`: the
+four-state reset check, the scan shift simulation, the wire-delay, slack and hold correlations, the flow's own
+final timing at both corners and grades, the channel use and the floorplan check) and the views check (`make
 check_views`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make bench` runs the top-level
-testbench. A clean `make signoff THREADS=4` took 52 minutes in run `release-1.6`, the flow and views about
-3 of them and the sign-off command's DRC (2,900 s, beside other runs) most of the rest, and `signoff run
---release` 16 more (run `release-1.4`: 35 and 10). After
+testbench. A clean `make signoff THREADS=4` took 93 minutes in run `release-1.7` with both
+configurations, the flow and views a few of them and the sign-off command's DRC most of the rest, and `signoff
+run --release` 33 more for the two (run `release-1.6`, one configuration: 52 and 16). After
 `make measures`, `make slack_trace` traces the setup paths where placement's estimate was most optimistic,
 stage by stage, into `build/pje/slack_trace/trace.txt`. `make doc/spares.png` draws the spare groups, and
 `make pass_power` gives the power of each pass and pause of the workload.
@@ -408,6 +494,21 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
 
 ## Known weaknesses
 
+- Release 1.7: the wire-delay correlation is 16.1% on the worst layer against 90% (pending row).
+- Release 1.7: the flow closes on the kit's cell views (0.1.4) and its own extraction, which read the classifier's
+  and the gates' paths about 0.4 ns slower than the sign-off's inputs (the open flow's copy, 0.1.3) on release
+  1.6's layout. Both meet at 8.333 ns on this layout; the flow's own figures are given beside the sign-off's.
+- Release 1.7: moving the SRAM clock buffers up the tree loads its upper branches, and the spread of the
+  register arrivals after the tree is 0.244 ns against the tree stage's goal of 0.20 ns, reported and not
+  enforced; the sign-off's clock check passes (clock tree guide).
+- Release 1.7: the split gates of the block buffer have no mutants of their own. The top-level bench and the
+  sign-off's random draw cover them, and the review's equivalence check found the block buffer equal before
+  and after the split.
+- Release 1.7: the unit benches run at their locked period of 9.708 ns only. They are zero-delay, so the
+  period changes nothing there; the top-level bench runs at both periods.
+- Release 1.7: long nets detour round the band's congested stretch at x 1,200 to 1,600 um (route length
+  record); a placement change there was not tried. The ECO stage now sizes its slew-repair buffers by the
+  timing of their loads; it inserted none on this layout.
 - Release 1.6: the estimate after the tree cannot see the buffers that the ECO stage's slew repair puts on
   nets that route longer than placed; the ECO stage now sizes them for their loads, which keeps the slack
   correlation within its limit on this layout (0.133 ns against 0.291 ns), but a net that routes much
@@ -416,13 +517,14 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
   capacitance ranges, while the sign-off reads the open flow's copy (0.1.3). The flow is pessimistic at setup
   and hold against the sign-off. The metal-only stage's timing now reads the sign-off's views; the base flow
   was not changed (record "The metal-only stage's timing against the sign-off's").
-- Release 1.6: the new gates' modules take `scan_en` with a default of 0, because their locked unit benches
+- Release 1.6 (still open in 1.7): the new gates' modules take `scan_en` with a default of 0, because their locked unit benches
   don't connect it, so an instance that leaves it unconnected builds without an error. The scan shift
   simulation catches a cut test enable on the netlist (design review, P4; gating verification record).
 - Release 1.6: the top-level bench never raises `scan_en`; the new gates' test enables are checked by the
   gating unit bench in functional simulation and by the scan shift simulation on the netlist.
 - Release 1.6: 87 spare groups where release 1.4 had 82, since the gating added control registers that the
-  spare plan must reach; none is in use, and their leakage is counted in the power figure.
+  spare plan must reach; none is in use, and their leakage is counted in the power figure. Release 1.7
+  places 78.
 - Release 1.5: `pje_eco` is SIGNOFF OPEN, not PASS. The frozen check counts each Via1 that the change places
   on or takes off a cell pin as a change of Metal1 (14 places). Tried again with the sign-off command 1.6d on
   a rebuild of 2bc7331, it counts the same 14. The configuration and its pending row left main with the
@@ -487,7 +589,7 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | IGNIMBRITE-PJE specification |
+| `doc/specification.rst` | IGNIMBRITE-PJE specification, with the speed grade plan |
 | `doc/interface.rst` | ports, protocols, registers and resets |
 | `doc/integration.rst` | integration notes: outline, pins, supplies, clocks, resets, scan, timing models, halos |
 | `doc/floorplan.rst` | floorplan guide: band, banks, channels, pins, scan chains, the spare cell plan |
@@ -496,6 +598,8 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
 | `doc/design_review.rst` | review findings and their state |
 | `runs/runs.rst` | the table of runs and a record of each that decided something |
 | `doc/power_plan.rst` | power plan for release 1.6: release 1.5's breakdown, the savings and their design |
+| `runs/release_1_7.rst` | release 1.7 record: the grade plan's classes before and after, the trials, the release run at both grades |
+| `runs/route_length_1_7.rst` | route length study: why long nets route longer than placed, and the repair buffers sized by timing |
 | `runs/release_1_6.rst` | release 1.6 record: power before and after, the savings against their estimates, the trials, the base, the release run |
 | `runs/gating_verification.rst` | clock gate verification record: the gating bench, the mutants and what catches them |
 | `runs/stage_timing_trace.rst` | the metal-only stage's timing against the sign-off's, traced term by term, and the fix |
