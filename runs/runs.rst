@@ -950,3 +950,10 @@ check_views`` passed at both grades), then ``signoff run signoff/pje.toml --rele
 then ``make doc/layout.png`` and ``scripts/power_breakdown.py`` on the 103 MHz power run. Its final DEF is
 trial t4's byte for byte. Figures in ``runs/signoff.csv``, the release 1.7 record and the excerpts
 ``runs/release-1.7-make.txt`` and ``runs/release-1.7.txt``.
+
+
+ci-28
+~~~~~
+
+``.ci/run`` on a clean clone of commit 97c6c70, release 1.7's release commit, in ``/work``, with an empty
+environment apart from ``PATH`` and ``PDK_ROOT``, passed in 8 minutes 28 seconds.

@@ -33,9 +33,9 @@ limit from the period (3%, 0.250 ns), and the hand-off views are written at both
 
 The finished layout of run `release-1.7` (`make doc/layout.png`).
 
-Its build commit is 67d3588, from which run `release-1.7` was made, and its release commit is the commit
-that adds the run's figures of both configurations to `runs/signoff.csv` with the record and these notes;
-the commit after it names the release commit and its CI run here.
+Its build commit is 67d3588, from which run `release-1.7` was made, and its release commit is 97c6c70, which
+adds the run's figures of both configurations to `runs/signoff.csv` with the record and these notes; the
+commit after it only names the release commit and its CI run here and in the runs table.
 The commits, in order (release 1.7 record, Commits):
 
 - The lock step (61d7cb8): the lock's 120 MHz limits, `signoff/pje_120.toml`, the grade in the functional
@@ -55,7 +55,7 @@ the four-state reset check, the shift simulation through all 16 chains with the 
 slack correlation at placement and after the tree in both modes (-0.031 and -0.013 ns against 0.250 ns), the
 flow's own final timing at both corners and grades, the floorplan check, the views check at both grades and
 the base comparison against release 1.6's final DEF. CI passed on the build commit (run `ci-27`, 7 minutes 33
-seconds).
+seconds) and on the release commit (run `ci-28`, 8 minutes 28 seconds).
 
 **Open:** the wire-delay correlation (16.1% on the worst layer against 90%) stays in `signoff/pending`, so
 `make signoff` ends with status 1 on that row alone. The flow closes on the kit's cell views (0.1.4), the
@@ -69,7 +69,7 @@ sign-off reads the open flow's copy (0.1.3); both are given below. Known weaknes
 | Sign-off at 120 MHz (`pje_120`) | not closed: setup -0.191 ns at 8.333 ns | SIGNOFF PASS, and with the release bars | r16-120, release-1.7 |
 | Worst setup slack, sign-off (func, slow) | +1.142 ns at 103 MHz | +1.654 ns at 103 MHz, +0.321 ns at 120 MHz | release-1.6, release-1.7 |
 | Worst hold slack, sign-off (fast) | +0.043 ns | +0.046 ns at both grades | release-1.6, release-1.7 |
-| Flow's own final timing at 8.333 ns (kit's views 0.1.4) | slow setup -0.609 ns | slow setup +0.293 ns, hold +0.123 ns; fast setup +3.229 ns, hold +0.033 ns | release-1.7 (`make measures`) |
+| Flow's own final timing at 8.333 ns (kit's views 0.1.4) | slow setup -0.609 ns | slow setup +0.293 ns, hold +0.123 ns; fast setup +3.229 ns, hold +0.033 ns | r16-120, release-1.7 (`make measures`) |
 | Power, bench workload, typical | 8.136 mW at 103 MHz (goal 9.0) | 8.247 mW at 103 MHz (goal 9.0), 9.332 mW at 120 MHz (goal 10.2) | release-1.6, release-1.7 |
 | Standard-cell area without fill | 761,549 um2 (goal 762,000) | 758,499 um2 (goal 775,000) | release-1.6, release-1.7 |
 | Cells at synthesis (sign-off's count) | 30,785 | 30,821 | release-1.6, release-1.7 |
@@ -107,7 +107,8 @@ The finished layout of run `release-1.6` (`make doc/layout.png`).
 
 Its build commit is 63b7966, from which run `release-1.6` was made, and its release commit is ad347af, which adds
 the run's figures to `runs/signoff.csv` with the record and these notes; the commit after it only names the
-release commit and its CI run here and in the runs table. The commits, in order:
+release commit and its CI run here and in the runs table. Release 1.6 builds from ad347af. The commits, in
+order:
 
 - Release 1.5 folded into the sources (55d2326): the RTL, model and bench patches of `eco/`, with the register
   file's unit bench. `eco/`, the change's sign-off configuration and its make rules left main; release 1.5
