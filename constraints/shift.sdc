@@ -88,8 +88,9 @@ set_output_delay {*}$bus_clock -max 6.3 $ahb_outputs
 set_output_delay {*}$bus_clock -min 0.0 $ahb_outputs
 
 # Resets
-# With scan_mode high the reset ports reach every register directly. The tester holds them released while
-# shifting, so only their assertion is bounded, to one shift period.
+# With scan_mode high the reset ports pass their synchronizers, to the core's clears and the reset logic of
+# the AHB side. The tester holds them released while shifting, so only their assertion is bounded, to one
+# shift period.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 # The tester releases rst_n well away from any shift edge, so it needs no hold check
 set_false_path -hold -from [get_ports rst_n]

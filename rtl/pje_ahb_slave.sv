@@ -4,8 +4,11 @@ module pje_ahb_slave
   import pje_pkg::*;
 (
   input  logic        hclk,
+  // Both resets come sampled in hclk, so that every output and decision changes at hclk edges alone
   input  logic        hrst_n,
   input  logic        core_ready,
+  // Test mode alone
+  input  logic        clear_n = 1'b1,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -76,7 +79,6 @@ module pje_ahb_slave
   logic       capture_in_reset;
   logic [9:0] capture_word;
   logic       phase_first;
-  logic       out_of_reset;
 
   // Mark a waiting data phase that the core reset hits. The state machine is held by an AHB reset
   // and misses a core reset that ends before the AHB reset does.
@@ -85,7 +87,7 @@ module pje_ahb_slave
       capture_valid <= ahb_hsel & ahb_htrans[1];
       capture_write <= ahb_hwrite;
       capture_error <= phase_error;
-      capture_in_reset <= ~out_of_reset;
+      capture_in_reset <= ~hrst_n;
       capture_word <= word;
     end else if (!core_ready) begin
       capture_error <= 1'b1;
@@ -94,14 +96,6 @@ module pje_ahb_slave
 
   always_ff @(posedge hclk) begin
     phase_first <= ahb_hready;
-  end
-
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
-      out_of_reset <= 1'b0;
-    end else begin
-      out_of_reset <= 1'b1;
-    end
   end
 
   // Data phase
@@ -206,16 +200,20 @@ module pje_ahb_slave
     endcase
   end
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  always_ff @(posedge hclk or negedge clear_n) begin
+    if (!clear_n) begin
+      state <= IDLE;
+    end else if (!hrst_n) begin
       state <= IDLE;
     end else begin
       state <= state_next;
     end
   end
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  always_ff @(posedge hclk or negedge clear_n) begin
+    if (!clear_n) begin
+      ahb_hrdata <= '0;
+    end else if (!hrst_n) begin
       ahb_hrdata <= '0;
     end else if (state == READ_WAIT && rd_done) begin
       ahb_hrdata <= rd_data;

@@ -4,10 +4,10 @@ module pje_cdc_fifo
   import pje_pkg::*;
 (
   input  logic        wr_clk,
-  // The resets also switch off the checks at the end
-  /* verilator lint_off SYNCASYNCNET */
+  // Synchronous to wr_clk
   input  logic        wr_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
+  // Test mode alone
+  input  logic        wr_clear_n = 1'b1,
   input  logic        scan_en = 1'b0,
   input  logic        wr_push,
   input  logic [9:0]  wr_addr,
@@ -16,6 +16,7 @@ module pje_cdc_fifo
   output logic        wr_empty,
 
   input  logic        rd_clk,
+  // The read side's reset also switches off its check at the end
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rd_rst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -49,11 +50,15 @@ module pje_cdc_fifo
   assign wr_empty = (wr_gray == rd_gray_at_write);
 
   // Advance the write pointer
+  // The write side resets at wr_clk edges, so that a reset of another domain changes no flag between them.
   assign wr_accept = wr_push & ~wr_full;
   assign wr_pointer_next = wr_pointer + POINTER_BITS'(1);
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  always_ff @(posedge wr_clk or negedge wr_clear_n) begin
+    if (!wr_clear_n) begin
+      wr_pointer <= '0;
+      wr_gray <= '0;
+    end else if (!wr_rst_n) begin
       wr_pointer <= '0;
       wr_gray <= '0;
     end else if (wr_accept) begin
@@ -83,10 +88,11 @@ module pje_cdc_fifo
     assign entry[index] = word;
   end
 
-  // Both pointer synchronizers follow the core reset alone, so an AHB reset never replays a write
+  // The read pointer's synchronizer is cleared in test mode alone. In functional mode the read side clears
+  // the pointer itself, and the write side stays in reset for longer than the two stages take to follow.
   pje_sync #(.WIDTH(POINTER_BITS)) u_read_pointer_sync (
     .clk   (wr_clk),
-    .rst_n (wr_rst_n),
+    .rst_n (wr_clear_n),
     .d     (rd_gray),
     .q     (rd_gray_at_write)
   );

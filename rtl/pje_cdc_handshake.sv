@@ -4,7 +4,10 @@ module pje_cdc_handshake
   import pje_pkg::*;
 (
   input  logic        h_clk,
+  // Synchronous to h_clk
   input  logic        h_rst_n,
+  // Test mode alone
+  input  logic        h_clear_n = 1'b1,
   input  logic        h_start,
   input  logic [9:0]  h_addr,
   output logic        h_done,
@@ -23,13 +26,16 @@ module pje_cdc_handshake
 );
 
   // hclk side
+  // The request resets at h_clk edges, so that a reset of another domain changes no flag between them.
   logic       request;
   logic       acknowledge;
   logic       acknowledge_at_h;
   logic [9:0] request_addr;
 
-  always_ff @(posedge h_clk or negedge h_rst_n) begin
-    if (!h_rst_n) begin
+  always_ff @(posedge h_clk or negedge h_clear_n) begin
+    if (!h_clear_n) begin
+      request <= 1'b0;
+    end else if (!h_rst_n) begin
       request <= 1'b0;
     end else if (h_start && h_idle) begin
       request <= 1'b1;
@@ -44,9 +50,10 @@ module pje_cdc_handshake
     end
   end
 
+  // The acknowledge's synchronizer is cleared in test mode alone, since the core side clears the acknowledge
   pje_sync u_acknowledge_sync (
     .clk   (h_clk),
-    .rst_n (h_rst_n),
+    .rst_n (h_clear_n),
     .d     (acknowledge),
     .q     (acknowledge_at_h)
   );

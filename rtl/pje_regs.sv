@@ -300,21 +300,27 @@ module pje_regs
   // the command's edge. It clears it one edge after the back end reports the pass's last edge, so
   // the active cycles after the first add up to exactly the pass's cycles.
   logic        active_before;
-  logic        start_issued;
+  logic        start_taken;
+  logic        start_accepted;
   logic        pass_begins;
   logic [31:0] busy_cycles;
 
   assign pass_begins = seq_active & ~active_before;
 
+  // Clear the count on every START that the sequencer takes with a valid length, also one that ends the script
+  // on an invalid entry 0 and so begins no pass
+  assign start_accepted = cmd_start & ~seq_active & image_loaded & (script_len != 4'd0)
+                        & (script_len <= 4'(MAX_SCANS));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_before <= 1'b0;
-      start_issued <= 1'b0;
+      start_taken <= 1'b0;
       busy_cycles <= '0;
     end else begin
       active_before <= seq_active;
-      start_issued <= cmd_start;
-      if (pass_begins && start_issued) begin
+      start_taken <= start_accepted;
+      if (start_taken) begin
         busy_cycles <= '0;
       end else if (seq_active && active_before) begin
         busy_cycles <= busy_cycles + 32'd1;

@@ -42,28 +42,35 @@ module pje_top
   // Resets
   logic core_rst_n;
   logic ahb_rst_n;
+  logic ahb_clear_n;
   logic core_ready_h;
+  logic core_clear_h;
 
   pje_reset_sync u_core_reset (
     .clk       (clk),
     .arst_n    (rst_n),
     .scan_mode (scan_mode),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_rst_n),
+    .clear_n   ()
   );
 
-  pje_reset_sync u_ahb_reset (
+  // The AHB side takes both resets at hclk edges, so that neither reaches the bus, the queue or the
+  // crossing between edges
+  pje_reset_sync #(.ASYNC_ASSERT(1'b0)) u_ahb_reset (
     .clk       (hclk),
     .arst_n    (hresetn),
     .scan_mode (scan_mode),
-    .rst_n     (ahb_rst_n)
+    .rst_n     (ahb_rst_n),
+    .clear_n   (ahb_clear_n)
   );
 
-  // The core reset, released in hclk, frames the ERROR window and resets the crossings' hclk side
-  pje_reset_sync #(.STAGES(3)) u_core_ready (
+  // The core reset in hclk frames the ERROR window and resets the crossings' hclk side
+  pje_reset_sync #(.STAGES(3), .ASYNC_ASSERT(1'b0)) u_core_ready (
     .clk       (hclk),
     .arst_n    (rst_n),
     .scan_mode (scan_mode),
-    .rst_n     (core_ready_h)
+    .rst_n     (core_ready_h),
+    .clear_n   (core_clear_h)
   );
 
   // AHB side
@@ -82,6 +89,7 @@ module pje_top
     .hclk          (hclk),
     .hrst_n        (ahb_rst_n),
     .core_ready    (core_ready_h),
+    .clear_n       (ahb_clear_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -115,36 +123,38 @@ module pje_top
   logic [31:0] c_rd_data;
 
   pje_cdc_fifo u_write_fifo (
-    .wr_clk   (hclk),
-    .wr_rst_n (core_ready_h),
-    .scan_en  (scan_en),
-    .wr_push  (h_wr_push),
-    .wr_addr  (h_wr_addr),
-    .wr_data  (h_wr_data),
-    .wr_full  (h_wr_full),
-    .wr_empty (h_wr_empty),
-    .rd_clk   (clk),
-    .rd_rst_n (core_rst_n),
-    .rd_valid (c_wr_valid),
-    .rd_addr  (c_wr_addr),
-    .rd_data  (c_wr_data),
-    .rd_pop   (c_wr_pop)
+    .wr_clk     (hclk),
+    .wr_rst_n   (core_ready_h),
+    .wr_clear_n (core_clear_h),
+    .scan_en    (scan_en),
+    .wr_push    (h_wr_push),
+    .wr_addr    (h_wr_addr),
+    .wr_data    (h_wr_data),
+    .wr_full    (h_wr_full),
+    .wr_empty   (h_wr_empty),
+    .rd_clk     (clk),
+    .rd_rst_n   (core_rst_n),
+    .rd_valid   (c_wr_valid),
+    .rd_addr    (c_wr_addr),
+    .rd_data    (c_wr_data),
+    .rd_pop     (c_wr_pop)
   );
 
   pje_cdc_handshake u_read_handshake (
-    .h_clk   (hclk),
-    .h_rst_n (core_ready_h),
-    .h_start (h_rd_start),
-    .h_addr  (h_rd_addr),
-    .h_done  (h_rd_done),
-    .h_data  (h_rd_data),
-    .h_idle  (h_rd_idle),
-    .c_clk   (clk),
-    .c_rst_n (core_rst_n),
-    .c_start (c_rd_start),
-    .c_addr  (c_rd_addr),
-    .c_done  (c_rd_done),
-    .c_data  (c_rd_data)
+    .h_clk     (hclk),
+    .h_rst_n   (core_ready_h),
+    .h_clear_n (core_clear_h),
+    .h_start   (h_rd_start),
+    .h_addr    (h_rd_addr),
+    .h_done    (h_rd_done),
+    .h_data    (h_rd_data),
+    .h_idle    (h_rd_idle),
+    .c_clk     (clk),
+    .c_rst_n   (core_rst_n),
+    .c_start   (c_rd_start),
+    .c_addr    (c_rd_addr),
+    .c_done    (c_rd_done),
+    .c_data    (c_rd_data)
   );
 
   // Registers

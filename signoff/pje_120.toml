@@ -70,14 +70,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_ready.stage", "u_core_reset.stage"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through a synchronizer in clk and another in hclk"
+reason = "the core reset asserts asynchronously in clk and is released through a synchronizer there, and hclk samples both of its edges through two stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_ahb_reset.stage"]
 modes = ["func"]
-reason = "the AHB reset asserts asynchronously and is released through a synchronizer in hclk"
+reason = "hclk samples both edges of the AHB reset through two stages"
 
 # Crossings between clk and hclk
 [[crossing]]
