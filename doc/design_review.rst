@@ -754,3 +754,73 @@ G3 is closed in the plan, which now takes the lead limit's basis from the read e
 G4 was found on trial t2 and closed in trial t3, before this review reported: a reset tree now takes the root
 net's other loads when they and the tree's top would pass the fanout limit, and the sign-off's electrical
 check passed at both grades on t3 and t4.
+
+Reset-domain review
+-------------------
+
+The reset plan of release 1.8 (specification, Clocks, resets and modes; interface document, Resets; the
+functional constraints' reset section) was reviewed on paper by a reviewer with no part in it, who read only
+the requirements and those texts and worked the cases below edge by edge at both grades (run review-1.8).
+Findings 1, 3 and 9 describe registers that the text left open, and the RTL already does what the fix asks
+except where the closure says otherwise.
+
+===== ============================================== ======== ============================================ ==========================================
+Case  Failing case                                   Severity Fix                                          Test or run
+===== ============================================== ======== ============================================ ==========================================
+D1    The plan did not say which sampled reset       high     A table of which reset clears which          closed in the plan; the host bench's
+      clears which ``hclk`` register. Read as                 register; ``hresetn`` alone leaves the       reset sweeps and the top bench's
+      written, ``hresetn`` alone would clear the              queue's pointers and the request, and the    ``reset_ahb`` run (writes performed once,
+      queue's pointers (stale writes replayed) and            next read waits for an outstanding one       reads after an AHB reset return their own
+      the request (a new read answered with the                                                            data)
+      old read's data), and the sampled ``rst_n``
+      would idle the state machine at E (no second
+      ERROR cycle)
+D2    ``hresetn`` falls 0.3 ns before e1 while a      high     Stage each write and push it two edges       open: a listed weakness. The interface
+      write waits behind a full queue. G is e3, so            later only if the sampled reset shows the    states the outcome; the staging adds two
+      a data phase that ends at e1 or e2 is pushed            pin high at its last edge                    ``hclk`` cycles to the posted-write
+      with whatever ``ahb_hwdata`` the master in                                                           latency, which the interface's latency
+      reset drives                                                                                         statement does not allow in this release
+D3    The capture's valid bit has no reset: at        high     Clear the valid bit asynchronously           (a) no fault: the stated rule, defined
+      power-up with ``ahb_hready`` taken from this            from the pin and the second stage            after the first edge with ``ahb_hready``
+      block alone it stays unknown; a transfer                                                             high; the four-state check's bus gives it.
+      waiting with ``ahb_hreadyout`` low when the                                                          (b) no fault: a transfer captured before
+      AHB reset comes is served again after H                                                              G has ``capture_in_reset`` low, so
+                                                                                                           ``ahb_hreadyout`` rises in reset and the
+                                                                                                           next capture replaces it (host bench,
+                                                                                                           sweeps over waiting writes and reads)
+D4    E, F, G and H were defined at the pins,         high     Count the edges at the first stage, give     closed in the interface (Resets) and the
+      while up to 6.3 ns of wire is allowed before            the pin's delay to it, and move an edge by   integration notes (the delay of run
+      the first stage, and rises were not covered             one for a pin that changes within it         release-1.8)
+D5    The queue can show full two cycles before E,    medium   State the outcome                            closed in the interface
+      not one, when the read pointer's clear and
+      the sampled ``rst_n`` take different edges
+D6    ``rst_n``'s input delay is on ``clk`` while     medium   Check the bound from ``rst_n`` to the        no fault: the constraints set no clock
+      its ``hclk`` stage is an ``hclk`` endpoint;             ``hclk`` stage                               groups, and the sign-off's constrained
+      with asynchronous clock groups the bound                                                             and exceptions checks pass (run
+      would be dropped                                                                                     release-1.8)
+D7    The core's entry into reset passes the          medium   Restate the reason to cover the first        closed in the constraints' reasons; the
+      synchronizer's clear arc, which the timer               stages only                                  clear arc stays untimed, as before
+      does not time, so "the core enters reset
+      within one cycle" is not checked
+D8    The read handshake's response data (no          medium   Show that the reset cannot enable its load   no fault: closed in the plan's text (the
+      reset) is sampled in ``hclk``, and ``rst_n``                                                         load needs the busy state and the
+      reaches its load enable                                                                              register file's done term, both 0 in the
+                                                                                                           acknowledge state before and after the
+                                                                                                           reset)
+D9    Test mode: a transfer captured before the       medium   State it                                     closed in the plan; the hclk
+      clocks stop is served after the reset; the                                                           synchronizers are cleared from the pins
+      ``hclk`` synchronizers keep old values                                                               in test mode (``clear_n``), the top
+                                                                                                           bench's two test-mode resets
+D10   ``ahb_hresp`` in the AHB reset not stated       medium   State it                                     closed in the interface
+D11   The minimum length's derivation used the        low      Derive it from when E and G come and when    closed in the plan
+      release latencies                                       the core leaves reset
+D12   Wording: "two stages" for both resets, "never   low      Reword                                       closed in the plan, the interface and the
+      reaches the other domain" true only in                                                               constraints
+      functional mode, "bound its wire"
+===== ============================================== ======== ============================================ ==========================================
+
+Cases worked without a fault: the response sequence of a waiting write or read hit by ``rst_n`` (wait, then
+the two ERROR cycles, never a one-cycle ERROR); a write ending at E-1, E and E+1; the 50 ns ``rst_n`` with a
+late first stage (E exists, the queue's ``hclk`` side is reset at least 14 ns before the core leaves reset);
+F and the first push after it; a Gray read pointer cleared several bits at once; both resets in either order;
+the core side in test mode; the core outputs at power-up; the minimum length.

@@ -11,8 +11,9 @@ Clocks and resets
 
 ``clk`` (103 MHz) clocks everything except the AHB protocol logic, which runs on ``hclk`` (80 MHz).
 The two clocks are asynchronous. ``rst_n`` resets the core, ``hresetn`` the AHB protocol logic.
-Both are active low, assert asynchronously and are released through synchronizers in their own
-domain. Each reset must stay asserted for at least 4 ``hclk`` cycles (50 ns) while both clocks run.
+Both are active low and may be asserted at any time. ``rst_n`` clears the core at once and is
+released through a synchronizer in ``clk``. The AHB side takes both resets at ``hclk`` edges. Each
+reset must stay asserted for at least 4 ``hclk`` cycles (50 ns) while both clocks run.
 
 Ports
 -----
@@ -178,7 +179,8 @@ Code tables
 ~~~~~~~~~~~
 
 Each table entry is one word: the code in bits 15:0, right-aligned, and its length (1 to 16) in bits
-20:16. Length 0 means that the symbol has no code. A symbol with no code met in an encode pass is
+20:16. Bits of 15:0 above the code's length are ignored. Lengths 17 to 31 must not be written.
+Length 0 means that the symbol has no code. A symbol with no code met in an encode pass is
 sent as its appended bits alone and sets ``STATUS.CODE_ERR``. DC tables hold 12 entries each, and AC
 tables 256.
 
@@ -284,15 +286,18 @@ Bits not listed read as 0 and are ignored on write.
      - clears ``STATUS.LOADED``, arms the input and ends the script
 
 A command that is not accepted, or a write with more than one command bit set, does nothing and sets
-``STATUS.CMD_ERR``. Bits 31:3 are ignored, so a write with none of bits 2:0 set does nothing. ``START`` with ``SCRIPT_LEN`` outside 1 to 12 sets
-``STATUS.SCRIPT_ERR`` and starts nothing. When a counting pass is about to start on an entry that is
-not a valid DC or AC scan, ``STATUS.SCRIPT_ERR`` is set and the script ends. After the encode pass of
-the last scan, ``STATUS.DONE`` is set and the script ends.
+``STATUS.CMD_ERR``. Bits 31:3 are ignored, so a write with none of bits 2:0 set does nothing.
+``START`` with ``SCRIPT_LEN`` outside 1 to 12 sets ``STATUS.SCRIPT_ERR``, starts nothing and leaves
+``BUSY_CYCLES`` unchanged. When a counting pass is about to start on an entry that is not a valid DC
+or AC scan, ``STATUS.SCRIPT_ERR`` is set and the script ends. After the encode pass of the last scan,
+``STATUS.DONE`` is set and the script ends.
 
 The sequencer reads a scan's entry again at the start of each of its passes, so an entry rewritten
 while waiting takes effect at the next pass, and an entry made invalid ends the script with
-``STATUS.SCRIPT_ERR``. ``START`` with a bad ``SCRIPT_LEN`` while waiting leaves the script waiting. A
-``SCRIPT_LEN`` of 13 to 15 written while waiting ends the script after scan 11.
+``STATUS.SCRIPT_ERR``. ``START`` with a bad ``SCRIPT_LEN`` while waiting leaves the script waiting.
+The script ends after the encode pass of scan k when k + 1 is ``SCRIPT_LEN`` or more, compared as
+that pass ends, so a lower ``SCRIPT_LEN`` written while waiting takes effect after the next encode
+pass. A ``SCRIPT_LEN`` of 13 to 15 written while waiting ends the script after scan 11.
 Bit 3 of an entry is reserved and reads 0.
 
 ``STATUS``
@@ -348,8 +353,10 @@ Bit 3 of an entry is reserved and reads 0.
      - sticky, the output held a beat: ``m_axis_tvalid`` was high and ``m_axis_tready`` low at a ``clk`` edge
        (from release 1.5)
 
-Writing 1 to a sticky bit clears it. An event in the same cycle as the clear leaves the bit set. The core
-reset clears every sticky bit, and ``hresetn`` alone leaves them.
+Writing 1 to a sticky bit clears it. An event in the same cycle as the clear leaves the bit set.
+``SATURATED`` and ``LENGTH_ERR`` are set at the ``clk`` edge after the beat that causes them, and
+``DONE`` at the edge after the last beat of the script. The core reset clears every sticky bit, and
+``hresetn`` alone leaves them.
 
 ``OUT_STALL`` is present from release 1.5 on. Release 1.4 and earlier read bit 23 as 0 and ignore a write
 to it, so software that does not know the bit sees no change. The ten-scan script's cycle budget assumes an
@@ -360,9 +367,9 @@ A pass is active from the ``clk`` edge at which its command is performed (edge 0
 its last count is written (counting pass) or its last beat is accepted (encode pass).
 ``BUSY_CYCLES`` counts the cycles between those edges, summed over the passes since ``START``.
 ``FIRST_CODE`` is cleared at edge 0 of every encode pass and then holds the number of the edge at
-which the pass's first code left the code-table read, whatever its symbol, EOBn included. A pass
-that sends no code, such as a DC refinement pass, leaves it at 0. ``ENCODE`` and ``SCAN`` have no
-meaning while the script is idle.
+which the pass's first code left the code-table read, whatever its symbol, EOBn included, and whether
+or not the symbol has a code. A pass that sends no code, such as a DC refinement pass, leaves it at 0.
+``ENCODE`` and ``SCAN`` have no meaning while the script is idle.
 
 ``SCAN_BYTES``
 ~~~~~~~~~~~~~~
@@ -400,16 +407,25 @@ writes are served. Between passes (``STATUS.WAITING``) and when idle, every acce
 
 Writes are posted. A write ends with OKAY and no wait state while the write queue (4 entries) has
 room, and is performed in the core in the order of the writes. A write that finds the queue empty is
-performed 3 to 6 ``clk`` cycles after its data phase ends. The core performs a register write in
-one cycle and a table write in four, so writes queued behind table writes wait longer, and a burst of
-table writes meets wait states once the queue is full. A read
+performed at the third to sixth ``clk`` edge after the ``hclk`` edge that ends its data phase. The
+core performs a register write in one cycle and a table write in four, so writes queued behind table
+writes wait longer, and a burst of table writes meets wait states once the queue is full. A read
 waits until every earlier write has been performed, so it always sees them. Two writes to one
 address take effect in their order. A command and a write that follows it are performed in that
 order, so a table write right after ``CONTINUE`` may land after the pass has started and then is
 ignored as above.
 
-A read holds ``ahb_hreadyout`` low for about 10 to 14 ``clk`` cycles while the request crosses to the
-core and the data comes back.
+A read holds ``ahb_hreadyout`` low while its request crosses to the core and the data comes back:
+one ``hclk`` cycle to raise the request, two synchronizer stages into ``clk``, the core's read, two
+stages back into ``hclk`` and one ``hclk`` cycle to end the transfer. The core reads a register in
+four ``clk`` cycles, a table between passes in seven and the histogram in eight. The first stage of
+each synchronizer samples up to one period of its clock after its input changes, and the wait ends at
+an ``hclk`` edge. A read on its own therefore holds ``ahb_hreadyout`` low for 7 or 8 ``hclk`` cycles
+for a register, 9 or 10 for a table and 10 or 11 for the histogram, which is 9.0 to 14.2 ``clk``
+cycles at 103 MHz and 10.5 to 16.5 at 120 MHz. A read right after another read first waits while the
+acknowledge of the earlier one falls, which adds 2 or 3 ``hclk`` cycles, so reads back to back take up
+to 14 ``hclk`` cycles at 103 MHz and 13 at 120 MHz (18.0 and 19.5 ``clk`` cycles). A synchronizer
+whose first stage resolves late adds one cycle of its clock to these figures.
 
 Beats on the input are not accepted while the input is disarmed, so the stored image cannot change
 during a script. A ``LOAD`` during a pass is refused.
@@ -429,22 +445,34 @@ ERROR to:
 Resets
 ------
 
+The AHB side samples each reset pin through a synchronizer in ``hclk``: two stages for the
+assertion of either reset and the release of ``hresetn``, three for the release of ``rst_n``. While
+``hresetn`` is high, the AHB outputs, the state of the AHB logic, the write queue's push and the read
+request therefore change only at ``hclk`` edges, whenever either reset falls. The edges E, F, G and H
+below are counted at the first stage, which the pin reaches within the delay given in the integration
+notes. A pin that changes within that delay plus the setup time before an edge, or within the hold
+time after it, may be taken one edge later, which moves the edge by one.
+
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
 
 The core reset clears every register of the core, the script, ``SCRIPT_LEN``, the DC tables, the
-histogram's valid bits and the write queue. The AC tables (SRAM) keep no defined contents, so you
-must load them again. The image is marked as not loaded and the input is armed again once the core
-leaves reset. While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low and an
-active pass is abandoned without further output.
+histogram's valid bits and the write queue. The AC tables and the coefficient banks (SRAM) keep no
+defined contents, so you must load the tables and the image again. The image is marked as not loaded
+and the input is armed again once the core leaves reset. While the core is in reset,
+``s_axis_tready`` and ``m_axis_tvalid`` are low and an active pass is abandoned without further
+output.
 
-Let E be the first ``hclk`` rising edge at which ``rst_n`` is low, and F the third ``hclk`` rising
-edge at which ``rst_n`` is high again. The core reset window runs from E to F, both included.
+Let E be the third ``hclk`` rising edge at which ``rst_n`` is low, and F the third ``hclk`` rising
+edge at which ``rst_n`` is high again. The core reset window runs from E to F, both included. Until
+E the AHB side serves transfers as usual, apart from the wait states below.
 
 * A transfer whose address phase ends at an edge in the window gets ERROR and has no effect.
   The first one after F is served normally.
 * A write whose data phase has not ended before E is never performed. It ends with OKAY if its data
-  phase ends at E with no wait state, else with ERROR.
+  phase ends at E with no wait state, else with ERROR. The core side of the write queue is cleared as
+  ``rst_n`` falls, so the queue can show full in the two cycles before E. A write whose address phase
+  ends at E-2 or E-1 can then meet wait states, and ends with ERROR.
 * A write that ended before E and is still in the write queue is dropped. Since the core reset
   clears all that such a write could have set, apart from the AC tables, this is the same as if it
   had been performed.
@@ -457,15 +485,21 @@ The AHB reset clears only the AHB protocol logic. The core finishes its pass, bo
 and every write already in the write queue is performed. A read whose request has reached the core
 is completed there, and its data is discarded.
 
-Let G be the first ``hclk`` rising edge at which ``hresetn`` is low, and H the second ``hclk`` rising
-edge at which ``hresetn`` is high again. The AHB logic is in reset from G to H, both included.
+Let G be the third ``hclk`` rising edge at which ``hresetn`` is low, and H the second ``hclk`` rising
+edge at which ``hresetn`` is high again. The AHB logic is in reset from G to H, both included: in the
+cycle that ends at each of these edges it pushes no write, starts no read and gives the outputs below,
+and its state machine returns to idle at each of them. Until the cycle before G the AHB side serves
+transfers as usual.
 
-* A write whose data phase has not ended before G is not performed, and a read in its data phase at
-  G is abandoned. An abandoned transfer has no defined response, since the master is in reset too.
-* While the AHB logic is in reset, ``ahb_hreadyout`` is high unless a transfer has been captured.
-  The capture registers have no reset, so ``ahb_hreadyout`` is defined only after the first ``hclk``
-  edge at which ``ahb_hready`` is high. The bus must hold ``ahb_hready`` high while no data phase
-  belongs to this block, as AHB-Lite requires, and in particular during reset.
+* A write whose data phase ends before G is performed, with the data on ``ahb_hwdata`` at its last
+  edge, also when ``hresetn`` fell before that edge and the master is in reset. A write whose data
+  phase has not ended before G is not performed, and a read in its data phase at G is abandoned. An
+  abandoned transfer has no defined response, since the master is in reset too.
+* While the AHB logic is in reset, ``ahb_hresp`` is low, and ``ahb_hreadyout`` is high unless a
+  transfer has been captured while the AHB logic is in reset. The capture registers have no reset, so
+  ``ahb_hreadyout`` is defined only after the first ``hclk`` edge at which ``ahb_hready`` is high.
+  ``ahb_hready`` may be low while another slave adds wait states, and the block then captures
+  nothing.
 * The address phase of a transfer is captured at any edge at which ``ahb_hready`` is high, also
   while the AHB logic is in reset. A transfer captured at an edge from G to H is held with
   ``ahb_hreadyout`` low until the reset ends, and is then served as usual. A transfer in the first

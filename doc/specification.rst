@@ -161,12 +161,13 @@ the start and drain of each pass. The workload run of the testbench measures the
 Pass length
 ~~~~~~~~~~~
 
-Nothing stalls a counting pass, so its length in ``clk`` cycles is fixed by the image and the
-script entry. Reads run at one half a cycle from edge 0, and the halves enter a queue of three in
-the block buffer from edge 3. Reads stop while the queue holds three halves. A block enters the
-block register when its halves are queued, the first of them for at least one edge, and the
-classifier finishes the block before it in the same cycle or has none. The classifier spends its
-cycles on a block as follows.
+Nothing stalls a counting pass, so its length in ``clk`` cycles is fixed by the image and the script
+entry. Reads run at one half a cycle from edge 0, and the halves enter a queue of three in the block
+buffer from edge 3. Reads stop while the queue holds three halves. A half that finds the queue full
+holds the read pipeline behind it (bank address, read register and transport) until a half leaves
+the queue. A block enters the block register when its halves are queued, the first of them for at
+least one edge, and the classifier finishes the block before it in the same cycle or has none. The
+classifier spends its cycles on a block as follows.
 
 .. list-table::
    :header-rows: 1
@@ -183,19 +184,21 @@ cycles on a block as follows.
    * - in a refinement scan, the least a block takes
      - 2
    * - an EOB run sent early (32,767 blocks, or more than 937 correction bits)
-     - 1, ahead of the next block
-   * - the EOB run at the end of the pass, then the end marker
+     - 1, as the first cycle of the next block, counted toward the least that the block takes
+   * - the EOB run at the end of the pass, if one is pending, then the end marker
      - 1 each
 
-Window 1 is examined only when it holds a newly nonzero coefficient of the band. After a symbol the
-classifier stays in its window for another cycle after a ZRL, while a newly nonzero coefficient is
-left there, and in a refinement scan while a later position of the window has history or is newly
-nonzero, a newly nonzero coefficient follows it in the block, and the window's number of positions
-without history is at least 17 above the symbol's own count of them. Such a cycle that finds no ZRL
-due costs 1 as above. The last count is written 3 edges after the end marker, and that edge ends the
-pass. An image of zeros therefore takes 489 cycles in a DC scan of all three components, 609 in a Y
-AC first scan and 610 in a Y AC refinement scan. The reference model computes the length cycle by
-cycle, and the testbench requires ``BUSY_CYCLES`` to grow by exactly that over every counting pass.
+Window 1 is examined only when it holds a newly nonzero coefficient of the band. Window 0 is
+examined for at least one cycle, also when the band lies in window 1. After a symbol the classifier
+stays in its window for another cycle after a ZRL, while a newly nonzero coefficient is left there,
+and in a refinement scan while a later position of the window has history or is newly nonzero, a
+newly nonzero coefficient follows it in the block, and at least 17 positions of the window, from the
+symbol's own position on, have no history (zeros and newly nonzero coefficients alike). Such a cycle
+that finds no ZRL due costs 1 as above. The last count is written 3 edges after the end marker, and
+that edge ends the pass. An image of zeros therefore takes 489 cycles in a DC scan of all three
+components, 609 in a Y AC first scan and 610 in a Y AC refinement scan. The reference model computes
+the length cycle by cycle, and the testbench requires ``BUSY_CYCLES`` to grow by exactly that over
+every counting pass.
 
 An encode pass adds the correction-bit tokens of refinement scans and the packer's output, and
 without back-pressure its length is fixed too, but its rule is not given here. The testbench
@@ -278,22 +281,57 @@ Clocks, resets and modes
 
 ``clk`` clocks everything except the AHB protocol logic. Writes are posted through an asynchronous
 FIFO and performed by ``pje_regs`` in the ``clk`` domain. A read waits until the FIFO is empty, then
-crosses through a four-phase handshake. Both resets assert asynchronously and are released through
-``pje_reset_sync`` in their own domain. ``rst_n`` is also released into ``hclk`` through three stages,
-which resets the ``hclk`` side of both crossings and frames the window in which the AHB side answers
-ERROR. ``hresetn`` resets only the AHB protocol logic. The interface document gives every outcome.
+crosses through a four-phase handshake.
 
-The minimum reset length is 4 ``hclk`` cycles. The longest chain that a reset must clear is the
-three-stage release of ``rst_n`` into ``hclk``, which needs 3 ``hclk`` edges, and the two-stage
-release in each domain needs 2 edges of its own clock. Four ``hclk`` cycles (50 ns) cover all of them
-and 5 ``clk`` cycles.
+``rst_n`` clears the core asynchronously and is released through ``pje_reset_sync`` in ``clk``. The AHB
+side samples both resets in ``hclk``: ``hresetn`` through two stages, and ``rst_n`` through two stages
+for its assertion and three for its release. The sampled resets clear the registers of the ``hclk``
+side at ``hclk`` edges, and the sampled ``rst_n`` frames the window in which the AHB side answers
+ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Cleared by
+   * - core, including the ``clk`` side of both crossings
+     - ``rst_n``, asynchronously
+   * - AHB slave: state machine and read data
+     - ``hresetn`` as sampled in ``hclk``
+   * - write queue: ``hclk`` side pointers; read handshake: request
+     - ``rst_n`` as sampled in ``hclk``
+   * - AHB slave: capture registers; ``hclk`` synchronizers of both crossings
+     - no reset in functional mode
+
+In functional mode a reset of one domain therefore never reaches a register of the other domain, the
+write queue's push, the read request or an AHB output between ``hclk`` edges, where it could split a
+push or a response between registers that sample it at one edge. The ``hclk`` synchronizers follow the
+pointer and the acknowledge that the ``clk`` side clears, and the write side stays in reset for longer
+than their two stages take. ``hresetn`` alone leaves the request side and the write queue alone, so a
+read whose request has reached the core completes there and the next read waits until its
+acknowledge has fallen. The interface document gives every outcome.
+
+Inside the core, ``rst_n`` reaches registers that it does not clear (data registers and the SRAM
+inputs) through logic as it asserts. None of them holds state across the reset: the image is marked
+as not loaded, and the AC tables and coefficient banks are undefined after it, as the interface
+document states. The one such register that the ``hclk`` side samples, the read handshake's response
+data, loads only while the handshake is busy and the register file answers. In the handshake's
+acknowledge state, the only one in which ``hclk`` takes the data, the register file is idle and its
+done term is 0 before and after the reset, so the reset cannot open the load.
+
+The minimum reset length is 4 ``hclk`` cycles (50 ns). The AHB side acts on a reset at the third
+``hclk`` edge at which it is low, or one edge later when the first stage resolves late, so at most
+50 ns after the pin falls, and it needs the pin low at two edges after the first. The core side leaves
+reset 2 ``clk`` edges after the pin rises, so the write queue's ``hclk`` side, cleared from E, is in
+reset before the core side runs again. 50 ns is 5.2 ``clk`` cycles at 103 MHz and 6 at 120 MHz.
 
 In functional mode both clocks must run during a reset, as the interface document requires, because
-the reset windows of the AHB side are counted in ``hclk`` edges. Every register that a reset clears
-is cleared asynchronously, and the synchronizers only delay the release. In test mode
-(``scan_mode`` high) the synchronizers pass both reset pins straight through, so a reset of 50 ns
-with both clocks stopped clears the block and releases it without a clock edge. The write queue is
-then empty at the first capture edge, so no write held before the reset is performed.
+the AHB side samples the resets at ``hclk`` edges. In test mode (``scan_mode`` high) the synchronizers
+pass both reset pins straight through, and the ``hclk`` registers in the table above that a reset
+clears, and the ``hclk`` synchronizers, are also cleared asynchronously from the pins. A reset of
+50 ns with both clocks stopped then clears them and releases them without a clock edge, so the write
+queue is empty at the first capture edge and no write held before the reset is performed. The capture
+registers keep a transfer whose address phase ended before the clocks stopped.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns. Chains never mix
 domains, so no lockup latch is needed. ``scan_mode`` bypasses the reset synchronizers. Clock gates
