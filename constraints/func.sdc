@@ -125,28 +125,25 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Resets
-# Both reset ports are timed as inputs of their clocks, at the budget of the other inputs, so that the
-# stages that sample them in hclk are timed endpoints.
-set_input_delay {*}$core_clock -max 3.4 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
-set_input_delay {*}$bus_clock -max 6.3 [get_ports hresetn]
-set_input_delay {*}$bus_clock -min 0.0 [get_ports hresetn]
 # Synthesis gates no register whose asynchronous clear depends on a port that is held by case analysis or
-# timed by an exception, and every clear here passes the scan_mode bypass. Its view therefore times
-# scan_mode as an input as well and sets no exception on the resets. The clock gates that it infers are
-# proved equal to the RTL, and the layout and sign-off use the constraints below.
+# timed by an exception, and every clear here passes the scan_mode bypass. Its view therefore times rst_n,
+# hresetn and scan_mode as inputs of their clocks, at the budget of the other inputs. The clock gates that it
+# infers are proved equal to the RTL, and the layout and sign-off use the constraints below.
 if {[info exists ::pje_synthesis_view]} {
-    set_input_delay {*}$core_clock -max 3.4 [get_ports scan_mode]
-    set_input_delay {*}$core_clock -min 0.0 [get_ports scan_mode]
+    set_input_delay {*}$core_clock -max 3.4 [get_ports {rst_n scan_mode}]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports {rst_n scan_mode}]
+    set_input_delay {*}$bus_clock -max 6.3 [get_ports hresetn]
+    set_input_delay {*}$bus_clock -min 0.0 [get_ports hresetn]
 } else {
-    # rst_n clears the core asynchronously and is released there through a reset synchronizer. The AHB side
-    # samples both of its edges through two stages in hclk. Bound its wires to one clk period, so that the
-    # core enters reset within one cycle of the faster clock.
+    # rst_n clears the core asynchronously and is released there through a reset synchronizer, and the AHB
+    # side samples both of its edges in hclk. Bound its paths to the first stages of both synchronizers to
+    # one clk period.
     set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
     # The core's synchronizer retimes the release and the hclk stages retime both edges, so no path from
     # rst_n needs a hold check
     set_false_path -hold -from [get_ports rst_n]
-    # hresetn reaches only the two stages that sample it in hclk. Bound its wire to one hclk period.
+    # hresetn reaches the first of the two stages that sample it in hclk, and the AHB side's logic only
+    # through the scan_mode bypass, which is held low here. Bound its paths to one hclk period.
     set_max_delay 12.5 -ignore_clock_latency -from [get_ports hresetn]
     # Those stages retime both of its edges, so it needs no hold check
     set_false_path -hold -from [get_ports hresetn]

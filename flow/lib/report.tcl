@@ -41,10 +41,27 @@ proc report_utilization {} {
 
 # Fail on endpoints that no constraint reaches
 # Unused spare flops are clocked through their group's gate, whose enables are tied low, so they stand
-# unclocked until a change uses them. They are named here and pass.
+# unclocked until a change uses them. They are named here and pass. An endpoint that only an unclocked port
+# reaches, such as a reset synchronizer's first stage, is constrained when a path delay from the port bounds
+# it, which the timer's own list does not count.
 proc check_constrained {} {
     puts "flow: checking for unconstrained endpoints and unclocked registers"
-    if {![check_setup -verbose -unconstrained_endpoints -loops]} {
+    with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -loops }
+    set bounded 0
+    set misses {}
+    foreach line [split $report \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match Warning:* $line]} continue
+        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $line]]
+        if {[llength $pins] == 1 && [llength [find_timing_paths -to $pins -path_delay max]]} {
+            puts "flow: $line is bounded by a path delay from an unclocked port"
+            incr bounded
+        } else {
+            lappend misses $line
+        }
+    }
+    if {[llength $misses]} {
+        puts [join $misses \n]
         flow_fail "unconstrained endpoints or loops (listed above)"
     }
     with_output_to_variable report { check_setup -verbose -no_clock }

@@ -99,9 +99,9 @@ set ::flow(spare_rows) 4
 set ::flow(spare_clock_groups) {hclk 4}
 set ::flow(spare_spacing) 40.0
 # A used spare flop takes its clock from an ungated leaf with room within this distance of its gate
-# Such leaves lay 28 to 37 um from a gate at the median and 178 to 333 um at most (runs r4, pins and
-# release-1.8, whose farthest gate sits by the gated output registers at the south edge). A 350 um wire adds
-# about 74 fF to the leaf, which the review's 175 um case scales to 16 ps on the leaf's own sinks.
+# Such leaves lay 26 to 37 um from a gate at the median and 178 to 340 um at most (runs r4, pins and the
+# release 1.8 trials, whose farthest gate sits by the gated output registers at the south edge). A 350 um wire
+# adds about 74 fF to the leaf, which the review's 175 um case scales to 16 ps on the leaf's own sinks.
 set ::flow(spare_clock_reach) 350.0
 set ::flow(spare_spread) 30.0
 # Pins are shared out to ties over at most 20 um before legalization, which spreads a group by up to 10 um
