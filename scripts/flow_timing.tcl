@@ -39,6 +39,22 @@ if {[info exists ::env(FLOW_TIMING_CORNER)]} {
     set hold [sta::worst_slack_cmd min]
     puts [format "flow_timing: %-4s corner, grade %s, setup %.3f ns, hold %.3f ns" $corner $::env(PJE_GRADE) \
         [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+
+    # Give each reset pin's delay to the first stage that samples it in hclk
+    foreach {port stage} {rst_n u_core_ready hresetn u_ahb_reset} {
+        set pins [get_pins -quiet "$stage.stage?0?*/D"]
+        if {[llength $pins] != 1} {
+            fail "no single first stage of $stage"
+        }
+        set ends [find_timing_paths -from [get_ports $port] -to $pins -path_delay max]
+        if {![llength $ends]} {
+            fail "no path from $port to [get_full_name $pins]"
+        }
+        set points [get_property [lindex $ends 0] points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        puts [format "flow_timing: %-4s corner, grade %s, %s to %s %.3f ns" $corner $::env(PJE_GRADE) $port \
+            [get_full_name $pins] $delay]
+    }
     exit 0
 }
 
@@ -55,6 +71,9 @@ foreach grade {120 103} {
             fail "the session for the $corner corner at grade $grade gave no slack"
         }
         puts $line
+        foreach reset_line [lsearch -all -inline [split $output \n] "flow_timing: * to *"] {
+            puts $reset_line
+        }
         if {$setup < 0 || $hold < 0} {
             incr misses
         }
