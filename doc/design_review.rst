@@ -775,12 +775,12 @@ D1    The plan did not say which sampled reset       high     A table of which r
       old read's data), and the sampled ``rst_n``
       would idle the state machine at E (no second
       ERROR cycle)
-D2    ``hresetn`` falls 0.3 ns before e1 while a      high     Stage each write and push it two edges       open: a listed weakness. The interface
+D2    ``hresetn`` falls 0.3 ns before e1 while a     high     Stage each write and push it two edges       open: a listed weakness. The interface
       write waits behind a full queue. G is e3, so            later only if the sampled reset shows the    states the outcome; the staging adds two
       a data phase that ends at e1 or e2 is pushed            pin high at its last edge                    ``hclk`` cycles to the posted-write
       with whatever ``ahb_hwdata`` the master in                                                           latency, which the interface's latency
       reset drives                                                                                         statement does not allow in this release
-D3    The capture's valid bit has no reset: at        high     Clear the valid bit asynchronously           (a) no fault: the stated rule, defined
+D3    The capture's valid bit has no reset: at       high     Clear the valid bit asynchronously           (a) no fault: the stated rule, defined
       power-up with ``ahb_hready`` taken from this            from the pin and the second stage            after the first edge with ``ahb_hready``
       block alone it stays unknown; a transfer                                                             high; the four-state check's bus gives it.
       waiting with ``ahb_hreadyout`` low when the                                                          (b) no fault: a transfer captured before
@@ -788,33 +788,33 @@ D3    The capture's valid bit has no reset: at        high     Clear the valid b
                                                                                                            ``ahb_hreadyout`` rises in reset and the
                                                                                                            next capture replaces it (host bench,
                                                                                                            sweeps over waiting writes and reads)
-D4    E, F, G and H were defined at the pins,         high     Count the edges at the first stage, give     closed in the interface (Resets) and the
+D4    E, F, G and H were defined at the pins,        high     Count the edges at the first stage, give     closed in the interface (Resets) and the
       while up to 6.3 ns of wire is allowed before            the pin's delay to it, and move an edge by   integration notes (the delay of run
       the first stage, and rises were not covered             one for a pin that changes within it         release-1.8)
-D5    The queue can show full two cycles before E,    medium   State the outcome                            closed in the interface
+D5    The queue can show full two cycles before E,   medium   State the outcome                            closed in the interface
       not one, when the read pointer's clear and
       the sampled ``rst_n`` take different edges
-D6    ``rst_n``'s input delay is on ``clk`` while     medium   Check the bound from ``rst_n`` to the        no fault: the constraints set no clock
+D6    ``rst_n``'s input delay is on ``clk`` while    medium   Check the bound from ``rst_n`` to the        no fault: the constraints set no clock
       its ``hclk`` stage is an ``hclk`` endpoint;             ``hclk`` stage                               groups, and the sign-off's constrained
       with asynchronous clock groups the bound                                                             and exceptions checks pass (run
       would be dropped                                                                                     release-1.8)
-D7    The core's entry into reset passes the          medium   Restate the reason to cover the first        closed in the constraints' reasons; the
+D7    The core's entry into reset passes the         medium   Restate the reason to cover the first        closed in the constraints' reasons; the
       synchronizer's clear arc, which the timer               stages only                                  clear arc stays untimed, as before
       does not time, so "the core enters reset
       within one cycle" is not checked
-D8    The read handshake's response data (no          medium   Show that the reset cannot enable its load   no fault: closed in the plan's text (the
+D8    The read handshake's response data (no         medium   Show that the reset cannot enable its load   no fault: closed in the plan's text (the
       reset) is sampled in ``hclk``, and ``rst_n``                                                         load needs the busy state and the
       reaches its load enable                                                                              register file's done term, both 0 in the
                                                                                                            acknowledge state before and after the
                                                                                                            reset)
-D9    Test mode: a transfer captured before the       medium   State it                                     closed in the plan; the hclk
+D9    Test mode: a transfer captured before the      medium   State it                                     closed in the plan; the hclk
       clocks stop is served after the reset; the                                                           synchronizers are cleared from the pins
       ``hclk`` synchronizers keep old values                                                               in test mode (``clear_n``), the top
                                                                                                            bench's two test-mode resets
-D10   ``ahb_hresp`` in the AHB reset not stated       medium   State it                                     closed in the interface
-D11   The minimum length's derivation used the        low      Derive it from when E and G come and when    closed in the plan
+D10   ``ahb_hresp`` in the AHB reset not stated      medium   State it                                     closed in the interface
+D11   The minimum length's derivation used the       low      Derive it from when E and G come and when    closed in the plan
       release latencies                                       the core leaves reset
-D12   Wording: "two stages" for both resets, "never   low      Reword                                       closed in the plan, the interface and the
+D12   Wording: "two stages" for both resets, "never  low      Reword                                       closed in the plan, the interface and the
       reaches the other domain" true only in                                                               constraints
       functional mode, "bound its wire"
 ===== ============================================== ======== ============================================ ==========================================

@@ -10,6 +10,40 @@ from that run. The clock, reset and insertion delay figures come from release 1.
 b975a92) and were not measured again on release 1.1, so take the insertion delays from the release 1.1
 models, which carry them.
 
+Release 1.8
+-----------
+
+Release 1.8 is one new layout of the block with the AHB side's resets taken at ``hclk`` edges, on release
+1.7's outline, pins, SRAM places and supply grid (``scripts/compare_base.py --new-spares`` against release
+1.7's final DEF), signed off at both speed grades. The grade table of release 1.7 below still picks the
+constraints and models. For integration the following changed:
+
+* Take every hand-off view of release 1.8. The netlist and the scan chains are new, so take the chain record
+  of release 1.8 (``3_place.chains``, 16 chains) for your patterns.
+* The AHB side samples ``rst_n`` and ``hresetn`` in ``hclk`` and acts on each at the third ``hclk`` edge at
+  which it is low (E and G in the interface document, section Resets). A pin's delay to its first stage is
+  given under Clocks and resets. While ``hresetn`` is high, ``ahb_hreadyout`` and ``ahb_hresp`` change only
+  at ``hclk`` edges, also when either reset falls.
+* A write whose data phase ends after ``hresetn`` falls and before G is performed with the data that
+  ``ahb_hwdata`` carries at its last edge. If your masters leave write data undefined in reset, assert
+  ``hresetn`` while no write to the block is in its data phase, or reset the core as well.
+* The models give ``hresetn`` as a setup constraint against ``hclk`` and ``rst_n`` against ``clk`` and
+  ``hclk``, where release 1.7's gave recovery. They also carry arcs from ``hresetn`` to ``ahb_hreadyout``
+  and ``ahb_hresp`` through the scan bypass of its synchronizer, which functional mode never sensitizes, and
+  those arcs read 0.8 to 1.8 ns longer than the block (the views check's misses, run release-1.8). Cut them
+  in your functional constraints with ``scan_mode`` held low.
+* The views sessions of run release-1.8 report these rising insertion delays, over every sink with the SRAM
+  clock pins:
+
+  ====== =============== =============== ===============
+  Clock  Slow (ns)       Typical (ns)    Fast (ns)
+  ====== =============== =============== ===============
+  clk    1.175 to 2.046  0.757 to 1.298  0.520 to 0.890
+  hclk   1.730 to 2.022  1.084 to 1.266  0.727 to 0.849
+  ====== =============== =============== ===============
+
+* The block draws 8.235 mW at 103 MHz and 9.306 mW at 120 MHz on the bench workload at the typical corner.
+
 Release 1.7
 -----------
 
@@ -260,16 +294,27 @@ Port        Frequency   Least high and low pulse (ns)    Model's minimum  Use
 The minimum periods of ``clk`` are those of release 1.7's slow models. The 120 MHz model's is lower by the
 difference of the two grades' setup uncertainty. The other figures are release 1.0's.
 
-``rst_n`` resets the core and ``hresetn`` the AHB protocol logic. Both are active low, assert
-asynchronously and are released through synchronizers in their own domain. Each must stay asserted for
-at least 4 ``hclk`` cycles (50 ns) while both clocks run. You may reset either domain alone. The outcome
-of each reset in every cycle of an AHB transfer is given in IGNIMBRITE-PJE interface, section Resets.
+``rst_n`` resets the core and ``hresetn`` the AHB protocol logic. Both are active low and may be asserted at
+any time. ``rst_n`` clears the core at once and is released through a synchronizer in ``clk``, and the AHB
+side samples both resets in ``hclk``. Each must stay asserted for at least 4 ``hclk`` cycles (50 ns) while
+both clocks run. You may reset either domain alone. The outcome of each reset in every cycle of an AHB
+transfer is given in IGNIMBRITE-PJE interface, section Resets, which counts its edges E, F, G and H at the
+first stage that samples each pin in ``hclk``.
 
-The block bounds the assertion of ``rst_n`` to one ``clk`` period and of ``hresetn`` to one ``hclk``
-period, from its port to the last register and without clock latency. Inside the block that path takes,
-with the recovery check and an ``sg13g2_buf_4`` driving the port, 1.865 ns from ``rst_n`` and 0.451 ns from
-``hresetn`` at the slow corner (the period less the slack of that bound, read on the routed block of
-final-2 with its slow SPEF).
+The block bounds each reset pin's paths to the first stages of its synchronizers to one ``clk`` period
+(``rst_n``) or one ``hclk`` period (``hresetn``), without clock latency. On release 1.8's layout the pins
+reach their first stages in ``hclk`` within these delays, with an ``sg13g2_buf_4`` driving the port (run
+release-1.8, ``make measures``):
+
+======== ========================== ========= =========
+Pin      First stage                Slow (ns) Fast (ns)
+======== ========================== ========= =========
+rst_n    ``u_core_ready.stage[0]``  0.943     0.419
+hresetn  ``u_ahb_reset.stage[0]``   0.465     0.194
+======== ========================== ========= =========
+
+The core's own registers are cleared through its synchronizer's clear path, which the timing tools do not
+time.
 
 Each clock's insertion delay inside the block, from the port to the register clock pins, is given by the
 models as a clock tree path. Balance your tree to it.
@@ -372,10 +417,9 @@ The models leave out the following:
 * Shift mode. The models are written in functional mode, so ``scan_en`` and ``scan_mode`` have no arcs.
   Time shift mode flat, with the netlist, the SPEF of each corner and ``pje_top_shift.sdc``.
 * ``ahb_htrans[0]`` and ``ahb_hwdata[31:24]``, which no register reads and which have no arcs.
-* The resets' assertion bound. A Liberty arc cannot hold a bound without clock latency, so the models give
-  ``rst_n`` and ``hresetn`` as recovery against each clock, with the insertion delay counted. Under a
-  set_max_delay with -ignore_clock_latency they read that delay short (0.74 to 1.49 ns at the slow corner).
-  Bound the reset inside the block with the figures under Clocks and resets instead.
+* The resets' bound. A Liberty arc cannot hold a bound without clock latency, so the models give ``rst_n``
+  as a setup constraint against ``clk`` and ``hclk`` and ``hresetn`` against ``hclk``, with the insertion
+  delay counted. Bound the reset inside the block with the figures under Clocks and resets instead.
 * Supply drop. Each model is timed at its corner's nominal supply.
 
 Placement halos

@@ -957,3 +957,46 @@ ci-28
 
 ``.ci/run`` on a clean clone of commit 97c6c70, release 1.7's release commit, in ``/work``, with an empty
 environment apart from ``PATH`` and ``PDK_ROOT``, passed in 8 minutes 28 seconds.
+
+
+r18-f1 to r18-f7
+~~~~~~~~~~~~~~~~
+
+The trials of release 1.8, each the full flow from synthesis with ``make finish THREADS=4`` in the main clone:
+f1 on the repair's RTL with the reset ports unclocked (stopped at the floorplan's endpoint check), f2 with the
+reset ports timed as inputs (stopped at the finishing stage's spare clock reach, 333 um), f3 with the reach at
+350 um, timed with ``signoff run signoff/pje_120.toml --only`` (slack failed by 3.236 ns through the scan
+bypass, one unlisted crossing), f4 with an unbypassed reset output for ``capture_in_reset`` (stopped after the
+tree at ``u_bank2``'s lead of 0.225 ns), f5 and f6 on the committed state of 0b8e9f0 (finished; the sign-off's
+structure, crossings, electrical, slack, clocks, constrained, exceptions and sdc passed for ``pje_120`` and
+gatesim, equiv, rtl and size for ``pje``; the crossings check passed for ``pje``), and f7 after the release run
+with ``-ignore_clock_latency`` off the ``hresetn`` bound (``make finish views check_views``; the views check
+missed as in release-1.8). The release 1.8 record gives the figures.
+
+
+review-1.8
+~~~~~~~~~~
+
+The review of the release 1.8 reset plan by a reviewer with no part in it, on paper: the requirements, the
+specification's reset plan, the interface document's clocks, requests and resets sections and the functional
+constraints' reset section, worked case by case at both grades. Findings D1 to D12 are in the design review.
+
+
+ci-30
+~~~~~
+
+``.ci/run`` on a clean clone of commit 0b8e9f0, release 1.8's build commit, in ``/work``, with an empty
+environment apart from ``PATH`` and ``PDK_ROOT``, passed in 10 minutes 51 seconds.
+
+
+release-1.8
+~~~~~~~~~~~
+
+Release 1.8's release run: a clean clone of the build commit 0b8e9f0 in ``/work``, with ``build/`` linked to an
+empty folder under ``/var/cache``, ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` (104 minutes; SIGNOFF PASS
+of ``pje`` and of ``pje_120``, 29 passed each; ``make measures`` status 1 on the wire-delay row alone; ``make
+check_views`` failed on the ``hresetn`` row at both grades), then ``signoff run signoff/pje.toml --release``
+and ``signoff run signoff/pje_120.toml --release`` in the same clone, then ``make doc/layout.png``. Release
+1.7's final DEF was rebuilt from f04b41a for ``scripts/compare_base.py --new-spares``. Figures in
+``runs/signoff.csv``, the release 1.8 record and the excerpts ``runs/release-1.8-make.txt`` and
+``runs/release-1.8.txt``.
