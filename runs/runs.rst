@@ -1000,3 +1000,10 @@ and ``signoff run signoff/pje_120.toml --release`` in the same clone, then ``mak
 1.7's final DEF was rebuilt from f04b41a for ``scripts/compare_base.py --new-spares``. Figures in
 ``runs/signoff.csv``, the release 1.8 record and the excerpts ``runs/release-1.8-make.txt`` and
 ``runs/release-1.8.txt``.
+
+
+ci-31
+~~~~~
+
+``.ci/run`` on a clean clone of commit 9159df6, release 1.8's release commit, in ``/work``, with an empty
+environment apart from ``PATH`` and ``PDK_ROOT``, passed in 7 minutes 6 seconds.

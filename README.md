@@ -34,7 +34,7 @@ documents' issue (the read's wait from the crossing, write latency as edges, and
 
 The finished layout of run `release-1.8` (`make doc/layout.png`).
 
-Its build commit is 0b8e9f0, from which run `release-1.8` was made, and its release commit
+Its build commit is 0b8e9f0, from which run `release-1.8` was made, and its release commit is 9159df6, which
 adds the run's figures of both configurations to `runs/signoff.csv` with the record and these notes. The
 commits, in order (release 1.8 record, Commits):
 
@@ -60,7 +60,7 @@ pass on the repair (host bench at seeds 1 to 4, top bench 12 of 12 runs), and th
 the four-state reset check, the shift simulation through all 16 chains with the 85 spare flops off them, the
 slack correlation at placement and after the tree (0.099 and 0.103 ns against 0.250 ns), the flow's own final
 timing at both corners and grades, the floorplan check and the base comparison against release 1.7's final
-DEF. CI passed on the build commit (run `ci-30`, 10 minutes 51 seconds).
+DEF. CI passed on the build commit (run `ci-30`, 10 minutes 51 seconds) and on the release commit (run `ci-31`, 7 minutes 6 seconds).
 
 **Open:** two of the project's own checks miss. The views check finds 3 of 69 quantities out at each grade, all on
 `hresetn`: the block's worst path from `hresetn` to an `hclk` endpoint now runs through the scan bypass of its
