@@ -6,6 +6,8 @@ module pje_cdc_fifo
   input  logic        wr_clk,
   // Synchronous to wr_clk
   input  logic        wr_rst_n,
+  // The AHB reset, sampled in wr_clk
+  input  logic        wr_commit = 1'b1,
   // Test mode alone
   input  logic        wr_clear_n = 1'b1,
   input  logic        scan_en = 1'b0,
@@ -35,6 +37,10 @@ module pje_cdc_fifo
 
   // Pointers, binary and Gray, one pair per side
   logic [POINTER_BITS-1:0] wr_pointer;
+  logic [POINTER_BITS-1:0] wr_pointer_gray;
+  logic [POINTER_BITS-1:0] commit_pointer;
+  logic [POINTER_BITS-1:0] commit_pointer_next;
+  logic [1:0]              pending;
   logic [POINTER_BITS-1:0] wr_gray;
   logic [POINTER_BITS-1:0] rd_gray_at_write;
   logic [POINTER_BITS-1:0] wr_pointer_next;
@@ -45,25 +51,46 @@ module pje_cdc_fifo
   logic [POINTER_BITS-1:0] rd_pointer_next;
   logic                    rd_accept;
 
-  // Compare Gray pointers on the write side
-  assign wr_full = (wr_gray == {~rd_gray_at_write[POINTER_BITS-1:POINTER_BITS-2], rd_gray_at_write[POINTER_BITS-3:0]});
-  assign wr_empty = (wr_gray == rd_gray_at_write);
+  // Compare Gray pointers on the write side, counting the writes not yet committed
+  assign wr_full = (wr_pointer_gray == {~rd_gray_at_write[POINTER_BITS-1:POINTER_BITS-2], rd_gray_at_write[POINTER_BITS-3:0]});
+  assign wr_empty = (wr_pointer_gray == rd_gray_at_write);
 
   // Advance the write pointer
   // The write side resets at wr_clk edges, so that a reset of another domain changes no flag between them.
   assign wr_accept = wr_push & ~wr_full;
   assign wr_pointer_next = wr_pointer + POINTER_BITS'(1);
+  assign commit_pointer_next = commit_pointer + POINTER_BITS'(1);
 
+  // Commit each write two edges after its push, and only the pointer that crosses to the read side
+  // The AHB reset's synchronizer shows at each edge the pin as it was two edges before. A write pushed at an edge
+  // at which the pin was already low is dropped with every later one, so none takes data from a master in reset.
   always_ff @(posedge wr_clk or negedge wr_clear_n) begin
     if (!wr_clear_n) begin
       wr_pointer <= '0;
+      wr_pointer_gray <= '0;
+      commit_pointer <= '0;
       wr_gray <= '0;
+      pending <= '0;
     end else if (!wr_rst_n) begin
       wr_pointer <= '0;
+      wr_pointer_gray <= '0;
+      commit_pointer <= '0;
       wr_gray <= '0;
-    end else if (wr_accept) begin
-      wr_pointer <= wr_pointer_next;
-      wr_gray <= wr_pointer_next ^ (wr_pointer_next >> 1);
+      pending <= '0;
+    end else if (!wr_commit) begin
+      wr_pointer <= commit_pointer;
+      wr_pointer_gray <= wr_gray;
+      pending <= '0;
+    end else begin
+      if (wr_accept) begin
+        wr_pointer <= wr_pointer_next;
+        wr_pointer_gray <= wr_pointer_next ^ (wr_pointer_next >> 1);
+      end
+      if (pending[1]) begin
+        commit_pointer <= commit_pointer_next;
+        wr_gray <= commit_pointer_next ^ (commit_pointer_next >> 1);
+      end
+      pending <= {pending[0], wr_accept};
     end
   end
 
@@ -126,6 +153,7 @@ module pje_cdc_fifo
 
   // Check the neighbours' handshake
   wr_push_room : assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !wr_push || !wr_full);
+  wr_push_committing : assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !wr_push || wr_commit);
   rd_pop_valid : assert property (@(posedge rd_clk) disable iff (!rd_rst_n) !rd_pop || rd_valid);
 
 endmodule

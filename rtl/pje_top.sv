@@ -125,6 +125,7 @@ module pje_top
   pje_cdc_fifo u_write_fifo (
     .wr_clk     (hclk),
     .wr_rst_n   (core_ready_h),
+    .wr_commit  (ahb_rst_n),
     .wr_clear_n (core_clear_h),
     .scan_en    (scan_en),
     .wr_push    (h_wr_push),
