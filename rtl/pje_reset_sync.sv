@@ -51,7 +51,24 @@ module pje_reset_sync
   end
 
   // Scan mode hands the reset pin straight through so that test controls it, also with the clocks stopped
+  // Synthesis takes the bypass as a library multiplexer and gate, which it keeps apart from the logic behind
+  // them, so that timing with scan_mode low drops the pin's paths through them. Simulation takes their function.
+`ifdef SYNTHESIS
+  sg13g2_mux2_1 u_bypass (
+    .A0 (released),
+    .A1 (arst_n),
+    .S  (scan_mode),
+    .X  (rst_n)
+  );
+
+  sg13g2_nand2b_1 u_clear (
+    .A_N (arst_n),
+    .B   (scan_mode),
+    .Y   (clear_n)
+  );
+`else
   assign rst_n = scan_mode ? arst_n : released;
   assign clear_n = scan_mode ? arst_n : 1'b1;
+`endif
 
 endmodule
