@@ -36,6 +36,12 @@ set_dont_use $dont_use
 unset_dont_use sg13g2_slgcp_1
 set_clock_gating -cells sg13g2_slgcp_1
 
+# Keep the enable multiplexers of the registers that launch the coefficient path's longest paths
+# These are the classifier's fanout copies and the sequencer's configuration, which placement spreads toward
+# their loads across the band. Behind gates of five or six of them they launched up to 0.6 ns after the
+# ungated registers (release 1.9's trials), on paths into the block buffer's clock gates.
+set_clock_gating -except {u_classify.window_copy* u_classify.run_base_copy* u_scan_seq.cfg_*}
+
 # Keep registers as written, in their own polarity
 set_design_rules -same_polarity
 set_register_policy keep
