@@ -60,7 +60,9 @@ global_connect
 check_legal
 
 # Judge the global routes before detailed routing
-# A clock that misses its goal gets one round of setup repair on the global routes before it is judged again.
+# A clock that misses its goal gets one round of repair on the global routes before it is judged again. The
+# round repairs slew and load first, so that the setup repair times the buffers that it puts in. In the other
+# order the round took clk from -1.348 to -1.669 ns (trial r19-f3), and in this order to -1.048 ns (r19-f7).
 estimate_parasitics -global_routing
 report_stage_timing groute 6_groute
 proc clocks_missing_goals {} {
@@ -76,8 +78,8 @@ proc clocks_missing_goals {} {
 if {[llength [clocks_missing_goals]]} {
     set start [clock seconds]
     global_route -start_incremental
-    repair_timing -setup -skip_pin_swap {*}[repair_options setup $::flow(groute_setup_scope)]
     repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(cap_margin)
+    repair_timing -setup -skip_pin_swap {*}[repair_options setup $::flow(groute_setup_scope)]
     detailed_placement
     global_connect
     global_route -end_incremental

@@ -64,21 +64,31 @@ foreach pin $sram_pins {
     }
 }
 
-# Clock each SRAM ahead of its read registers
-# Each SRAM's own clock buffer moves up the tree, one branch point at a time, until the SRAM leads the mean of
-# its read registers by the planned lead. A move that would pass the limit, or load a net to the fanout limit,
-# is not made.
-proc mean_read_arrival {pin} {
-    set sram [get_property $pin instance]
+# Find the registers that an SRAM's outputs load, through the buffers and inverters that placement's repair put
+# on the way. Taken from the SRAM's pins alone, bank 0's lead went by 5 of its 44 read registers (trial r19-f1).
+proc read_registers {sram} {
     set registers {}
-    foreach output [get_pins -of_objects $sram -filter "direction == output"] {
-        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-            set cell [get_property $load instance]
-            if {[get_property [get_property $cell liberty_cell] is_sequential]} {
-                dict set registers [get_full_name $cell] $cell
+    set nets [lmap output [get_pins -of_objects $sram -filter "direction == output"] {get_nets -of_objects $output}]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_property $load instance]
+                set master [get_property [get_property $cell liberty_cell] name]
+                if {[get_property [get_property $cell liberty_cell] is_sequential]} {
+                    dict set registers [get_full_name $cell] $cell
+                } elseif {[string match $::flow(buffer_pattern) $master] || [string match $::flow(inverter_pattern) $master]} {
+                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                }
             }
         }
+        set nets $next
     }
+    return $registers
+}
+
+proc mean_read_arrival {pin} {
+    set registers [read_registers [get_property $pin instance]]
     if {![dict size $registers]} {
         return ""
     }
@@ -100,39 +110,114 @@ proc tree_driver {net} {
     return $cell
 }
 
+# Put balance buffers in series ahead of an SRAM's own clock buffer until its lead is within one step above the
+# plan, and give their count, or -1 with every one of them taken out again when the lead ends outside its bounds
+proc pad_sram_clock {pin own reads} {
+    set block [flow_block]
+    set own_input "[get_full_name $own]/$::flow(tree_input)"
+    set upper [[$block findITerm $own_input] getNet]
+    set pads {}
+    set most [expr {$::flow(sram_lead) + $::flow(balance_step)}]
+    while {$reads - [get_property $pin arrival_max_rise] > $most && [llength $pads] < $::flow(balance_limit)} {
+        insert_buffer -buffer_cell $::flow(balance_cell) -load_pins [list [get_pins $own_input]] \
+            -buffer_name sram_clock_pad -net_name sram_clock_pad_net
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $own_input]] -filter "direction == output"]
+        lappend pads [$block findInst [get_full_name [get_property $driver instance]]]
+        estimate_parasitics -placement
+    }
+    set lead [expr {$reads - [get_property $pin arrival_max_rise]}]
+    if {$lead >= $::flow(sram_lead_least) && $lead <= $::flow(sram_lead_limit)} {
+        return [llength $pads]
+    }
+    [$block findITerm $own_input] disconnect
+    set pad_nets [lmap pad $pads {[$pad findITerm X] getNet}]
+    foreach pad $pads {
+        odb::dbInst_destroy $pad
+    }
+    foreach net $pad_nets {
+        odb::dbNet_destroy $net
+    }
+    [$block findITerm $own_input] connect $upper
+    estimate_parasitics -placement
+    return -1
+}
+
+# Clock each SRAM ahead of its read registers
+# A tap buffer ahead of each SRAM's own clock buffer moves up the tree, one branch point at a time, until the
+# SRAM leads the mean of its read registers by the planned lead. A move onto a net at the fanout limit is not
+# made. The tap stands at the branch point that it passes, so that the long wire down to the SRAM hangs on the
+# tap and not on the trunk: wired straight to the trunk, the SRAMs' own buffers slowed the registers below it
+# by up to 0.19 ns (trial r19-f3). The moves repeat until none is needed. Balance buffers ahead of the
+# SRAM's own buffer then take back a lead of more than one step above the plan, since one branch point of the
+# trunk can be worth more than the whole window.
 set block [flow_block]
+set moves [dict create]
+set pads [dict create]
+set taps [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved 0
+    foreach pin $sram_pins {
+        set name [get_full_name $pin]
+        set reads [mean_read_arrival $pin]
+        set own [tree_driver [get_nets -of_objects $pin]]
+        if {$reads eq "" || $own eq ""} {
+            if {$pass == 1} {
+                puts "flow: $name has no read registers or no buffer of its own, left where the tree put it"
+            }
+            continue
+        }
+        set head [expr {[dict exists $taps $name] ? [dict get $taps $name] : [get_full_name $own]}]
+        set parent [tree_driver [get_nets -of_objects [get_pins $head/$::flow(tree_input)]]]
+        while {$parent ne "" && $reads - [get_property $pin arrival_max_rise] < $::flow(sram_lead)} {
+            # Pass over a net that is already at the fanout limit, to the branch point above it
+            set upper [[$block findITerm "[get_full_name $parent]/$::flow(tree_input)"] getNet]
+            set branch $parent
+            set parent [tree_driver [get_nets [$upper getName]]]
+            if {[llength [get_pins -of_objects [get_nets [$upper getName]] -filter "direction == input"]] >= $::flow(max_fanout)} {
+                continue
+            }
+            if {![dict exists $taps $name]} {
+                insert_buffer -buffer_cell $::flow(sram_tap_cell) \
+                    -load_pins [list [get_pins [get_full_name $own]/$::flow(tree_input)]] \
+                    -buffer_name sram_clock_tap -net_name sram_clock_tap_net
+                set driver [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $own]/$::flow(tree_input)]] \
+                    -filter "direction == output"]
+                dict set taps $name [get_full_name [get_property $driver instance]]
+            }
+            set tap [$block findInst [dict get $taps $name]]
+            set input [$tap findITerm $::flow(tree_input)]
+            $input disconnect
+            $input connect $upper
+            set location [[$block findInst [get_full_name $branch]] getLocation]
+            $tap setLocation [lindex $location 0] [lindex $location 1]
+            $tap setPlacementStatus PLACED
+            estimate_parasitics -placement
+            dict incr moves $name
+            incr moved
+        }
+    }
+    if {!$moved} break
+}
+
+# Pad the SRAMs that their last move put too far ahead
 foreach pin $sram_pins {
     set name [get_full_name $pin]
     set reads [mean_read_arrival $pin]
     set own [tree_driver [get_nets -of_objects $pin]]
-    if {$reads eq "" || $own eq ""} {
-        puts "flow: $name has no read registers or no buffer of its own, left where the tree put it"
-        continue
+    if {$reads eq "" || $own eq ""} continue
+    if {$reads - [get_property $pin arrival_max_rise] > $::flow(sram_lead) + $::flow(balance_step)} {
+        dict set pads $name [pad_sram_clock $pin $own $reads]
     }
-    set input [$block findITerm "[get_full_name $own]/$::flow(tree_input)"]
-    set moves 0
-    set parent [tree_driver [get_nets -of_objects [get_pins [get_full_name $own]/$::flow(tree_input)]]]
-    while {$parent ne "" && $reads - [get_property $pin arrival_max_rise] < $::flow(sram_lead)} {
-        # Pass over a net that is already at the fanout limit, to the branch point above it
-        set upper [[$block findITerm "[get_full_name $parent]/$::flow(tree_input)"] getNet]
-        set parent [tree_driver [get_nets [$upper getName]]]
-        if {[llength [get_pins -of_objects [get_nets [$upper getName]] -filter "direction == input"]] >= $::flow(max_fanout)} {
-            continue
-        }
-        set lower [$input getNet]
-        $input disconnect
-        $input connect $upper
-        estimate_parasitics -placement
-        if {$reads - [get_property $pin arrival_max_rise] > $::flow(sram_lead_limit)} {
-            $input disconnect
-            $input connect $lower
-            estimate_parasitics -placement
-            break
-        }
-        incr moves
-    }
-    puts [format "flow: %-40s moved up %d branch points, leads its read registers by %.3f ns (plan %.2f)" \
-        $name $moves [expr {$reads - [get_property $pin arrival_max_rise]}] $::flow(sram_lead)]
+}
+foreach pin $sram_pins {
+    set name [get_full_name $pin]
+    set reads [mean_read_arrival $pin]
+    if {$reads eq ""} continue
+    set padded [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]
+    puts [format "flow: %-40s moved up %d branch points, %s, leads its read registers by %.3f ns (plan %.2f)" \
+        $name [expr {[dict exists $moves $name] ? [dict get $moves $name] : 0}] \
+        [expr {$padded < 0 ? "padding undone" : "$padded pads"}] \
+        [expr {$reads - [get_property $pin arrival_max_rise]}] $::flow(sram_lead)]
 }
 
 # Delay the hclk tree to the insertion of clk
@@ -186,16 +271,7 @@ foreach clock $::flow(clocks) {
 foreach pin $sram_pins {
     set paths [find_timing_paths -from $pin -path_delay max]
     if {![llength $paths]} continue
-    set sram [get_property $pin instance]
-    set registers {}
-    foreach output [get_pins -of_objects $sram -filter "direction == output"] {
-        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-            set cell [get_property $load instance]
-            if {[get_property [get_property $cell liberty_cell] is_sequential]} {
-                dict set registers [get_full_name $cell] $cell
-            }
-        }
-    }
+    set registers [read_registers [get_property $pin instance]]
     if {![dict size $registers]} continue
     set latencies [lmap cell [dict values $registers] {
         get_property [get_pins -of_objects $cell -filter "is_register_clock == 1"] arrival_max_rise

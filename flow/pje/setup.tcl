@@ -164,6 +164,8 @@ set ::flow(sram_lead_least) 0.30
 set ::flow(sram_lead_limit) 0.70
 set ::flow(reset_pin) RESET_B
 set ::flow(buffer_pattern) {sg13g2_buf_*}
+set ::flow(inverter_pattern) {sg13g2_inv_*}
+set ::flow(sram_tap_cell) sg13g2_buf_8
 set ::flow(tree_input) A
 set ::flow(tree_output) X
 set ::flow(tree_pin_ff) 4.8
