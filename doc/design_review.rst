@@ -775,11 +775,12 @@ D1    The plan did not say which sampled reset       high     A table of which r
       old read's data), and the sampled ``rst_n``
       would idle the state machine at E (no second
       ERROR cycle)
-D2    ``hresetn`` falls 0.3 ns before e1 while a     high     Stage each write and push it two edges       open: a listed weakness. The interface
-      write waits behind a full queue. G is e3, so            later only if the sampled reset shows the    states the outcome; the staging adds two
-      a data phase that ends at e1 or e2 is pushed            pin high at its last edge                    ``hclk`` cycles to the posted-write
-      with whatever ``ahb_hwdata`` the master in                                                           latency, which the interface's latency
-      reset drives                                                                                         statement does not allow in this release
+D2    ``hresetn`` falls 0.3 ns before e1 while a     high     Stage each write and push it two edges       closed in release 1.9: the write queue
+      write waits behind a full queue. G is e3, so            later only if the sampled reset shows the    commits each write two edges after its
+      a data phase that ends at e1 or e2 is pushed            pin high at its last edge                    push, if the sampled reset shows the pin
+      with whatever ``ahb_hwdata`` the master in                                                           high, and drops the rest; the host
+      reset drives                                                                                         bench's and the top bench's sweeps of
+                                                                                                           writes cut by ``hresetn``
 D3    The capture's valid bit has no reset: at       high     Clear the valid bit asynchronously           (a) no fault: the stated rule, defined
       power-up with ``ahb_hready`` taken from this            from the pin and the second stage            after the first edge with ``ahb_hready``
       block alone it stays unknown; a transfer                                                             high; the four-state check's bus gives it.

@@ -665,11 +665,12 @@ paths that met, for area: on release 1.3's layout it took out 1,032 buffers and 
 sequencer's configuration registers became chains of the smallest buffer, and placement's estimate was 1.055
 ns optimistic on nine endpoints behind them. With ``sizes_only`` release 1.4 reads 0.019 ns at placement, at a
 cost of about 4,000 um2 of cells and 0.36 ns of routed setup slack (release 1.4 record, with the trace).
-Repair of the failing paths alone (scope ``failing``) changed nothing on this block. The round of setup
-repair on the global routes, which runs only when a clock misses its goal there, takes
-``::flow(groute_setup_scope)``, also ``sizes_only``: with every move free it made the same rebuild one stage
-later (trial fc1). Where sizing alone cannot reach the goal, the flow stops before detailed routing (trial
-fc2). The scopes' options are in ``tools/README.rst``.
+Repair of the failing paths alone (scope ``failing``) changed nothing on this block. The round of repair
+on the global routes, which runs only when a clock misses its goal there, repairs slew and load first and
+then setup, with ``::flow(groute_setup_scope)``, also ``sizes_only``: with every move free it made the same
+rebuild one stage later (trial fc1). In the other order the slew repair's buffers undid the setup repair
+(trial r19-f3: clk -1.348 ns before the round, -1.669 ns after it). Where the round cannot reach the goal,
+the flow stops before detailed routing (trial fc2). The scopes' options are in ``tools/README.rst``.
 
 Hold before routing is estimated with the same slow-corner capacitance at the fast corner, where the
 extracted view reads 12% down, so hold looks somewhat better before routing than after. The ECO repairs hold

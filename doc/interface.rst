@@ -406,8 +406,10 @@ memory. Such a read still crosses to the core and takes the usual read time. Oth
 writes are served. Between passes (``STATUS.WAITING``) and when idle, every access is served.
 
 Writes are posted. A write ends with OKAY and no wait state while the write queue (4 entries) has
-room, and is performed in the core in the order of the writes. A write that finds the queue empty is
-performed at the third to sixth ``clk`` edge after the ``hclk`` edge that ends its data phase. The
+room, and is performed in the core in the order of the writes. The queue passes a write on to the core
+two ``hclk`` edges after its data phase ends, once the AHB reset's synchronizer shows that ``hresetn``
+was high at that end (see Resets). A write that finds the queue empty is therefore performed at the
+third to sixth ``clk`` edge after the second ``hclk`` edge that follows the end of its data phase. The
 core performs a register write in one cycle and a table write in four, so writes queued behind table
 writes wait longer, and a burst of table writes meets wait states once the queue is full. A read
 waits until every earlier write has been performed, so it always sees them. Two writes to one
@@ -482,19 +484,20 @@ E the AHB side serves transfers as usual, apart from the wait states below.
 ~~~~~~~~~~~~~~~~~
 
 The AHB reset clears only the AHB protocol logic. The core finishes its pass, both streams run on,
-and every write already in the write queue is performed. A read whose request has reached the core
-is completed there, and its data is discarded.
+and every write whose data phase ended before the reset is performed. A read whose request has
+reached the core is completed there, and its data is discarded.
 
-Let G be the third ``hclk`` rising edge at which ``hresetn`` is low, and H the second ``hclk`` rising
-edge at which ``hresetn`` is high again. The AHB logic is in reset from G to H, both included: in the
-cycle that ends at each of these edges it pushes no write, starts no read and gives the outputs below,
-and its state machine returns to idle at each of them. Until the cycle before G the AHB side serves
-transfers as usual.
+Let G be the third ``hclk`` rising edge at which ``hresetn`` is low, so that G-2 is the first, and H the
+second ``hclk`` rising edge at which ``hresetn`` is high again. The AHB logic is in reset from G to H, both
+included: in the cycle that ends at each of these edges it pushes no write, starts no read and gives the
+outputs below, and its state machine returns to idle at each of them. Until the cycle before G the AHB
+side answers transfers as usual.
 
-* A write whose data phase ends before G is performed, with the data on ``ahb_hwdata`` at its last
-  edge, also when ``hresetn`` fell before that edge and the master is in reset. A write whose data
-  phase has not ended before G is not performed, and a read in its data phase at G is abandoned. An
-  abandoned transfer has no defined response, since the master is in reset too.
+* A write whose data phase ends before G-2 is performed once, with the data on ``ahb_hwdata`` at its last
+  edge. A write whose data phase ends at an edge from G-2 to H is never performed, so the block takes no
+  write data from a master in reset. At G-2 and G-1 such a write still gets its usual response.
+* A read whose data phase ends at G-2 or G-1 returns its data as usual. A transfer in its data phase at G
+  is abandoned. An abandoned transfer has no defined response, since the master is in reset too.
 * While the AHB logic is in reset, ``ahb_hresp`` is low, and ``ahb_hreadyout`` is high unless a
   transfer has been captured while the AHB logic is in reset. The capture registers have no reset, so
   ``ahb_hreadyout`` is defined only after the first ``hclk`` edge at which ``ahb_hready`` is high.

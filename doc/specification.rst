@@ -300,6 +300,8 @@ ERROR.
      - ``hresetn`` as sampled in ``hclk``
    * - write queue: ``hclk`` side pointers; read handshake: request
      - ``rst_n`` as sampled in ``hclk``
+   * - write queue: writes not yet committed
+     - ``hresetn`` as sampled in ``hclk``
    * - AHB slave: capture registers; ``hclk`` synchronizers of both crossings
      - no reset in functional mode
 
@@ -307,9 +309,15 @@ In functional mode a reset of one domain therefore never reaches a register of t
 write queue's push, the read request or an AHB output between ``hclk`` edges, where it could split a
 push or a response between registers that sample it at one edge. The ``hclk`` synchronizers follow the
 pointer and the acknowledge that the ``clk`` side clears, and the write side stays in reset for longer
-than their two stages take. ``hresetn`` alone leaves the request side and the write queue alone, so a
-read whose request has reached the core completes there and the next read waits until its
-acknowledge has fallen. The interface document gives every outcome.
+than their two stages take. ``hresetn`` alone leaves the request side alone, so a read whose request
+has reached the core completes there and the next read waits until its acknowledge has fallen.
+
+The write queue commits a write to its ``clk`` side two ``hclk`` edges after the push, when the sampled
+``hresetn`` shows the pin as it was at the push. A commit with the pin high passes the write on, and at
+an edge with the sampled reset low the queue drops every write not yet committed. A write whose data
+phase ends at or after the first edge with ``hresetn`` low therefore never reaches the core, which it
+would with the data of a master in reset if the queue passed it on at once. The interface document
+gives every outcome.
 
 Inside the core, ``rst_n`` reaches registers that it does not clear (data registers and the SRAM
 inputs) through logic as it asserts. None of them holds state across the reset: the image is marked
@@ -334,7 +342,9 @@ queue is empty at the first capture edge and no write held before the reset is p
 registers keep a transfer whose address phase ended before the clocks stopped.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns. Chains never mix
-domains, so no lockup latch is needed. ``scan_mode`` bypasses the reset synchronizers. Clock gates
+domains, so no lockup latch is needed. ``scan_mode`` bypasses the reset synchronizers, through a multiplexer
+and a gate of the library that the synchronizer instantiates for synthesis, so that the bypass stays
+apart from the logic behind it and timing with ``scan_mode`` low leaves it out. Clock gates
 take ``scan_en`` on their test enable. Chains are stitched by location after the first global
 placement, at most 600 flops each.
 
