@@ -15,7 +15,8 @@ BUILD ?= build
 TECH_DIR ?= $(BUILD)/tech
 RUN_DIR ?= $(BUILD)/$(DESIGN)
 SDC ?= constraints/func.sdc
-RTL_FILES ?= rtl/pje_pkg.sv $(filter-out rtl/pje_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The library cells' simulation models in rtl/ stay out, so that synthesis takes the cells themselves
+RTL_FILES ?= rtl/pje_pkg.sv $(filter-out rtl/pje_pkg.sv rtl/sg13g2_%.sv,$(sort $(wildcard rtl/*.sv)))
 MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 
 include tools/tools.mk

@@ -51,9 +51,8 @@ module pje_reset_sync
   end
 
   // Scan mode hands the reset pin straight through so that test controls it, also with the clocks stopped
-  // Synthesis takes the bypass as a library multiplexer and gate, which it keeps apart from the logic behind
-  // them, so that timing with scan_mode low drops the pin's paths through them. Simulation takes their function.
-`ifdef SYNTHESIS
+  // Library cells keep the bypass apart from the logic behind it, so that timing with scan_mode low drops
+  // the pin's paths through it. Synthesis folded an assigned bypass into the AHB slave's output gates.
   sg13g2_mux2_1 u_bypass (
     .A0 (released),
     .A1 (arst_n),
@@ -66,9 +65,5 @@ module pje_reset_sync
     .B   (scan_mode),
     .Y   (clear_n)
   );
-`else
-  assign rst_n = scan_mode ? arst_n : released;
-  assign clear_n = scan_mode ? arst_n : 1'b1;
-`endif
 
 endmodule

@@ -1,5 +1,5 @@
 # Whatever pass_start holds as the core leaves reset, the state after the first edge is the same
-read_slang tests/proofs/pass_start_boxes.sv rtl/pje_pkg.sv rtl/pje_sync.sv rtl/pje_reset_sync.sv rtl/pje_ahb_slave.sv rtl/pje_cdc_fifo.sv rtl/pje_cdc_handshake.sv rtl/pje_regs.sv rtl/pje_axis_in.sv rtl/pje_bank.sv rtl/pje_scan_seq.sv rtl/pje_block_buf.sv rtl/pje_classify.sv rtl/pje_eob_corr.sv rtl/pje_hist.sv rtl/pje_huff_lookup.sv rtl/pje_packer.sv rtl/pje_top.sv --top pje_top
+read_slang tests/proofs/pass_start_boxes.sv rtl/pje_pkg.sv rtl/pje_sync.sv rtl/pje_reset_sync.sv rtl/sg13g2_mux2_1.sv rtl/sg13g2_nand2b_1.sv rtl/pje_ahb_slave.sv rtl/pje_cdc_fifo.sv rtl/pje_cdc_handshake.sv rtl/pje_regs.sv rtl/pje_axis_in.sv rtl/pje_bank.sv rtl/pje_scan_seq.sv rtl/pje_block_buf.sv rtl/pje_classify.sv rtl/pje_eob_corr.sv rtl/pje_hist.sv rtl/pje_huff_lookup.sv rtl/pje_packer.sv rtl/pje_top.sv --top pje_top
 hierarchy -top pje_top
 proc
 chformal -remove
