@@ -49,8 +49,7 @@ set_keep_registers
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # Read the design and its constraints
-# SYNTHESIS selects the library cells that the reset synchronizers' scan bypass is built from.
-read_rtl -top $top -define SYNTHESIS=1 {*}$::env(RTL_FILES)
+read_rtl -top $top {*}$::env(RTL_FILES)
 # The synthesis view times the reset and test ports as inputs, so that registers behind the reset bypass can
 # take clock gates (see the constraints' Resets section)
 set pje_synthesis_view 1
