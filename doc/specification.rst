@@ -343,8 +343,8 @@ registers keep a transfer whose address phase ended before the clocks stopped.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns. Chains never mix
 domains, so no lockup latch is needed. ``scan_mode`` bypasses the reset synchronizers, through a multiplexer
-and a gate of the library that the synchronizer instantiates for synthesis, so that the bypass stays
-apart from the logic behind it and timing with ``scan_mode`` low leaves it out. Clock gates
+and a gate of the library that the synchronizer instantiates, so that the bypass stays apart from the
+logic behind it and timing with ``scan_mode`` low leaves it out. Clock gates
 take ``scan_en`` on their test enable. Chains are stitched by location after the first global
 placement, at most 600 flops each.
 
