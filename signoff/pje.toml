@@ -77,13 +77,6 @@ to = ["u_ahb_reset.stage"]
 modes = ["func"]
 reason = "hclk samples both edges of the AHB reset through two stages"
 
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["u_ahb_slave.capture_in_reset"]
-modes = ["func"]
-reason = "hresetn reaches this register only through the scan_mode bypass of its synchronizer, which functional mode holds low; otherwise it takes the reset from the synchronizer's second stage"
-
 # Crossings between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
