@@ -55,20 +55,27 @@ a buffer of the same size to any SRAM pin that shares its net, and fails the sta
 
 The read registers of a bank sit behind the bank's own clock gate, so their branch is one gate deeper than
 the SRAM's, and the tree builder leaves the SRAM level with them or slightly ahead. At 120 MHz that is not
-enough, so the script then moves each SRAM's own buffer up the tree, one branch point at a time, until the SRAM
-leads the mean of its read registers by 0.40 ns. A net already at the fanout limit is passed over for the
-branch point above it, and a move that would lead by more than 0.70 ns is taken back. Placement times the SRAM
-clock pins with the planned lead, so that its repair does not chase the bank reads.
+enough, so the script then clocks each SRAM earlier through a tap buffer (``sg13g2_buf_8``) put ahead of the
+SRAM's own buffer. The tap moves up the tree one branch point at a time, until the SRAM leads the mean of its
+read registers by 0.40 ns. It stands at the branch point that it passes, so that the long wire down to the
+SRAM hangs on the tap and not on the trunk, and a net already at the fanout limit is passed over for the
+branch point above it. Every move slows the trunk a little for the SRAMs below it, so the script repeats the
+moves until no SRAM needs one. One branch point of the trunk can be worth more than the whole window, so a
+lead of more than 0.50 ns is then taken back with ``sg13g2_buf_2`` balance buffers ahead of the SRAM's own
+buffer, one at a time. The read registers are found through the buffers and inverters that placement's
+repair puts on the read bits. Placement times the SRAM clock pins with the planned lead, so that its repair
+does not chase the bank reads.
 
 At the end of the stage the script reports, for each SRAM, its lead over its read registers and the worst
 setup slack of its read paths, with the stage margin, and fails the stage if a lead lies outside 0.30 to 0.70
-ns. On release 1.7's layout the leads are 0.42 to 0.53 ns (trial t4). The histogram SRAM has no read registers
-in the netlist and keeps the tree's clock.
+ns. On release 1.9's layout the leads are 0.40 to 0.47 ns (run release-1.9). The histogram SRAM's read
+registers sit behind buffers, and it is clocked ahead like the others.
 
-Note that each move loads a branch of the register tree. The spread of the register arrivals was 0.179 ns
-after the tree without the moves (trial t1), and is 0.244 ns on release 1.7's layout (trial t4) against the
-goal of 0.20 ns. The stage reports that as a miss and goes on, and sign-off's clock check, which holds the
-port registers within 300 ps of their mean, passes.
+Up to release 1.8 the SRAM's own buffer was wired straight onto the branch point, and each move loaded the
+trunk with the wire down to the SRAM. On release 1.9's trials the spread of the register arrivals grew that
+way from 0.136 ns after the tree to 0.325 ns (r19-f7), against the goal of 0.20 ns. With the taps it is
+0.146 ns on the release's layout. Sign-off's clock check holds the port registers within 300 ps of their
+mean.
 
 Repair after the tree
 ---------------------

@@ -8,6 +8,103 @@ of every scan's symbols to build the code tables from. The block is implemented 
 with ten SRAM macros, and one layout signs off at two speed grades of its core clock, 103 MHz and
 120 MHz.
 
+## Release 1.9
+
+Release 1.9 repairs two defects of release 1.8 in one change of the RTL, synthesis and flow, laid out once by
+the full flow and signed off again at both speed grades on release 1.8's outline, pins, SRAM places and supply
+grid.
+
+- A write whose data phase ended at the first or second `hclk` edge with `hresetn` already low was performed
+  with whatever `ahb_hwdata` carried, which a master in reset no longer drives (design review, D2).
+- Synthesis folded the `scan_mode` bypass of the AHB reset's synchronizer into the AHB slave's output gates,
+  so the timing models read the setup of `hresetn` up to 1.8 ns longer than the block and carried arcs from
+  `hresetn` to `ahb_hreadyout` and `ahb_hresp`; the views check missed 3 of 69 quantities at each grade.
+
+The write queue now passes each write to the core two `hclk` edges after its push, when the AHB reset's
+synchronizer shows the pin as it was at the push, and drops every write not yet passed on at an edge with the
+sampled reset low. A write whose data phase ends at or after the first `hclk` edge with `hresetn` low is
+therefore never performed, and posted writes reach the core two `hclk` cycles later (interface document,
+Resets and Requests that meet). The reset synchronizer builds its bypass from a library multiplexer and gate,
+which the timer drops with `scan_mode` low. The new netlist needed three flow changes and one synthesis
+exception to close, each at a cause read in the paths (release 1.9 record): the tree stage clocks the SRAMs
+ahead through tap buffers at the branch points instead of hanging them on the trunk, the repair round on the
+global routes fixes slew before setup, and synthesis keeps the enable multiplexers of the classifier's fanout
+copies and the sequencer's configuration, which behind small clock gates launched the worst paths late.
+
+![Finished layout](doc/layout.png)
+
+The finished layout of run `release-1.9` (`make doc/layout.png`).
+
+Its build commit is ef0a323, from which run `release-1.9` was made, and its release commit is the one that
+adds the run's figures of both configurations to `runs/signoff.csv` with the record and these notes. The
+commits, in order (release 1.9 record, Commits):
+
+- The tests first, each seen to fail on release 1.8's RTL (51ce98d): the top bench's write-cut trials in
+  `reset_ahb` with the reset rule from G-2 and the write latency from the second `hclk` edge (2f5bb89, d2d93d0;
+  all 13 writes that ended at G-2 or G-1 stored the bus data), and the host bench's sweep with a master that
+  drives other data in reset (0e5eabf, after the repair whose port it wires; 113 to 121 errors a seed).
+- The repair: the write queue's commit (1d80373), and the bypass cells with their simulation models in `rtl/`
+  (e8a9573; a `SYNTHESIS` switch before it, 8d10bdd, failed the sign-off's design check).
+- Synthesis: the enable multiplexers of the classifier's copies and the sequencer's configuration kept
+  (5fd4d57). The flow: the tree stage's SRAM taps, read registers through buffers and the repair round's order
+  (99de6c6). The sign-off configurations lose the bypass crossing, which no longer exists (ef0a323).
+- The documents (0f7da98, c0ce50a): the interface's Resets and write latency, the specification's write queue
+  and bypass, review finding D2 closed, and the guides.
+
+**Signed off:** run `release-1.9`, a clean clone of ef0a323 built with `make signoff SIGNOFF_FLAGS=--record
+THREADS=4`, gave `SIGNOFF PASS pje_120: 29 passed`; its `pje` run was refused, since the folder held files of
+a sign-off process that had outlived the kill of an earlier start, and `signoff run signoff/pje.toml --record`
+alone in the same clone gave `SIGNOFF PASS pje: 29 passed` (release 1.9 record, The release run). `signoff run
+--release` on each configuration in the same clone then gave `SIGNOFF PASS pje: 30 passed` (12.3 minutes)
+and `SIGNOFF PASS pje_120: 30 passed` (13.0 minutes) with the release bars (excerpts in
+`runs/release-1.9-make.txt` and `runs/release-1.9.txt`). Power is 8.692 mW at 103 MHz (goal at most 9.0) and
+9.838 mW at 120 MHz (goal at most 10.2), and the cell area 768,756 um2 (goal at most 775,000). The views check
+passes at both grades (0 misses of 69 quantities a grade, closest 45.0 ps). The new tests pass on the repair
+(host bench at seeds 1 to 4, top bench 12 of 12 runs), and the project's other checks pass: the four-state reset
+check, the shift simulation through all 16 chains with the 76 spare flops off them, the slack correlation at
+placement and after the tree (0.087 and 0.135 ns against 0.250 ns), the flow's own final timing at both
+corners and grades, the floorplan check and the base comparison against release 1.8's final DEF. CI passed on
+the build commit (run `ci-33`, 9 minutes 58 seconds), and the commit after the release commit names that
+commit and its CI run.
+
+The metal-only stage (`flow/eco.mk` and its scripts) stays in the tree, outside `make signoff` and CI, and
+release 1.5's change through it builds from 2bc7331 (Release 1.5).
+
+**Open:** the wire-delay correlation (19.7% on the worst layer against 90%) stays in `signoff/pending`, so `make
+signoff` ends with status 1 on it. Known weaknesses lists the rest, among them the cell models in `rtl/` and the
+`pass_start` proof, which finds a counterexample on release 1.8's RTL as on this one.
+
+### Release 1.9 against release 1.8
+
+| Figure | Release 1.8 | Release 1.9 | Run |
+|---|---|---|---|
+| Sign-off at 103 MHz (`pje`) | SIGNOFF PASS, and with the release bars | SIGNOFF PASS, and with the release bars | release-1.8, release-1.9 |
+| Sign-off at 120 MHz (`pje_120`) | SIGNOFF PASS, and with the release bars | SIGNOFF PASS, and with the release bars | release-1.8, release-1.9 |
+| Worst setup slack, sign-off (func, slow) | +1.666 ns at 103 MHz, +0.333 ns at 120 MHz | +1.645 ns at 103 MHz, +0.312 ns at 120 MHz | release-1.8, release-1.9 |
+| Worst hold slack, sign-off (fast) | +0.047 ns | +0.031 ns at both grades | release-1.8, release-1.9 |
+| Flow's own final timing at 8.333 ns (kit's views 0.1.4) | slow +0.320 / +0.096 ns, fast +3.278 / +0.032 ns | slow +0.292 / +0.131 ns, fast +3.226 / +0.034 ns | release-1.8, release-1.9 (`make measures`) |
+| Power, bench workload, typical | 8.235 mW at 103 MHz, 9.306 mW at 120 MHz | 8.692 mW at 103 MHz, 9.838 mW at 120 MHz | release-1.8, release-1.9 |
+| Clock power, bench workload, typical | 3.606 mW at 103 MHz | 3.933 mW at 103 MHz | release-1.8, release-1.9 |
+| Standard-cell area without fill | 763,922 um2 | 768,756 um2 (goal 775,000) | release-1.8, release-1.9 |
+| Cells at synthesis (sign-off's count) | 31,393 | 31,118 | release-1.8, release-1.9 |
+| Wire length | 3,529,390 um | 3,550,511 um | release-1.8, release-1.9 |
+| Slack correlation, worst optimism at placement and after the tree | 0.099, 0.103 ns | 0.087, 0.135 ns (limit 0.250) | release-1.8, release-1.9 |
+| Wire-delay correlation, worst layer | 21.7% within 10% | 19.7% within 10% (**missed**, target 90%) | release-1.8, release-1.9 |
+| Coverage, lines and branches | 99.31%, 98.25% | 99.32%, 98.25% at both grades | release-1.8, release-1.9 |
+| Mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | release-1.8, release-1.9 |
+| Static drop, VDD and VSS | 0.050%, 0.054% at 103 MHz | 0.055%, 0.058% at 103 MHz; 0.055%, 0.058% at 120 MHz | release-1.8, release-1.9 |
+| Views check | 3 misses of 69 a grade, all on `hresetn` | 0 misses of 69 a grade, closest 45.0 ps | release-1.8, release-1.9 |
+| Clock tree spread of register arrivals after the tree stage | 0.182 ns | 0.146 ns (goal 0.20) | release-1.8, release-1.9 (tree stage log) |
+| Reset pin to its first stage in `hclk`, slow / fast | `rst_n` 0.943 / 0.419 ns, `hresetn` 0.465 / 0.194 ns | `rst_n` 0.823 / 0.369 ns, `hresetn` 0.694 / 0.307 ns | release-1.8, release-1.9 |
+| Spare groups | 85, gates within 340.1 um of an ungated leaf with room | 76, within 327.6 um (limit 350) | release-1.8, release-1.9 |
+| Script cycles, ten scans | 18,357 | 18,357 | release-1.8, release-1.9 |
+
+Power rose by 0.457 mW at 103 MHz, 0.327 mW of it in the clock. The 51 registers that synthesis no longer gates
+are clocked in every cycle, and the tree is a new one with the SRAMs' taps and pads; how the rise splits between
+them was not measured. Both grades stay within their goals.
+The release record (`runs/release_1_9.rst`) gives the defects and their fixes, the tests before and after, the
+trials and the release run.
+
 ## Release 1.8
 
 Release 1.8 repairs three defects of release 1.7's RTL in one change of the RTL, constraints and flow, laid
@@ -30,9 +127,7 @@ the reset low, where the block acts, with every outcome around them; the specifi
 reviewed again (design review, Reset-domain review). The documents also take the statements and gaps of the
 documents' issue (the read's wait from the crossing, write latency as edges, and eleven more).
 
-![Finished layout](doc/layout.png)
-
-The finished layout of run `release-1.8` (`make doc/layout.png`).
+Release 1.8's layout picture is `doc/layout.png` at its release commit.
 
 Its build commit is 0b8e9f0, from which run `release-1.8` was made, and its release commit is 9159df6, which
 adds the run's figures of both configurations to `runs/signoff.csv` with the record and these notes. The
@@ -117,9 +212,7 @@ The flush decision and the classifier's other paths met after synthesis at the g
 is unchanged. The stage margins were derived again at 8.333 ns (flow guide), the slack correlation takes its
 limit from the period (3%, 0.250 ns), and the hand-off views are written at both grades (integration notes).
 
-![Finished layout](doc/layout.png)
-
-The finished layout of run `release-1.7` (`make doc/layout.png`).
+Release 1.7's layout picture is `doc/layout.png` at its release commit.
 
 Its build commit is 67d3588, from which run `release-1.7` was made, and its release commit is 97c6c70, which
 adds the run's figures of both configurations to `runs/signoff.csv` with the record and these notes; the
@@ -189,9 +282,7 @@ the clocks that the power breakdown found running idle (power plan document):
 
 The gates take `scan_en` on their test enable. 97.0% of the flops now sit behind a gate (90.0% before).
 
-![Finished layout](doc/layout.png)
-
-The finished layout of run `release-1.6` (`make doc/layout.png`).
+Release 1.6's layout picture is `doc/layout.png` at its release commit.
 
 Its build commit is 63b7966, from which run `release-1.6` was made, and its release commit is ad347af, which adds
 the run's figures to `runs/signoff.csv` with the record and these notes; the commit after it only names the
@@ -502,34 +593,36 @@ review or a failing test, named in its commit. Release 1.1 changes no RTL. Relea
 
 ## Targets and results
 
-The table gives release 1.8's layout, from run `release-1.8`: a clean clone of the build commit 0b8e9f0, built
-and signed off with `make signoff SIGNOFF_FLAGS=--record THREADS=4`, which ran the sign-off command on both
-configurations, `make measures` and `make check_views`, then checked with `signoff run --release` on each
-(figures in `runs/signoff.csv`, excerpts in `runs/release-1.8-make.txt` and `runs/release-1.8.txt`). Where
-a row has two figures, the first is `pje` (103 MHz) and the second `pje_120` (120 MHz).
+The table gives release 1.9's layout, from run `release-1.9`: a clean clone of the build commit ef0a323, built
+and signed off with `make signoff SIGNOFF_FLAGS=--record THREADS=4` (which signed off `pje_120` and ran `make
+measures` and `make check_views`) and `signoff run signoff/pje.toml --record` in the same clone, then checked
+with `signoff run --release` on each (figures in `runs/signoff.csv`, excerpts in `runs/release-1.9-make.txt` and
+`runs/release-1.9.txt`). Where a row has two figures, the first is `pje` (103 MHz) and the second `pje_120`
+(120 MHz).
 
-| Target | Specification | Measured (release-1.8) | State |
+| Target | Specification | Measured (release-1.9) | State |
 |---|---|---|---|
-| Setup, every mode and corner, extracted, 5% OCV, 3% uncertainty | slack >= 0 at 9.708 and 8.333 ns | +1.666 ns at 103 MHz, +0.333 ns at 120 MHz (func, slow) | met |
-| Hold, every mode, slow and fast, 50 ps uncertainty | slack >= 0 | +0.047 ns (fast) | met |
-| Flow's own final timing, kit's cell views, 8.333 ns | setup and hold >= 0 at both corners | slow +0.320 ns / +0.096 ns, fast +3.278 ns / +0.032 ns (setup / hold) | met |
+| Setup, every mode and corner, extracted, 5% OCV, 3% uncertainty | slack >= 0 at 9.708 and 8.333 ns | +1.645 ns at 103 MHz, +0.312 ns at 120 MHz (func, slow) | met |
+| Hold, every mode, slow and fast, 50 ps uncertainty | slack >= 0 | +0.031 ns (fast) | met |
+| Flow's own final timing, kit's cell views, 8.333 ns | setup and hold >= 0 at both corners | slow +0.292 ns / +0.131 ns, fast +3.226 ns / +0.034 ns (setup / hold) | met |
 | Slew, capacitance, fanout | Liberty's and 1 ns | electrical check passes at both grades | met |
 | Port budgets from the mean clock arrival | 3.4, 3.9, 6.3 ns | sdc and constrained checks pass at both grades | met |
-| Static IR drop per rail | 3% | 0.050% VDD, 0.054% VSS at 103 MHz (0.058%, 0.054% at 120 MHz), supplies ideal at the TopMetal1 pins | met |
+| Static IR drop per rail | 3% | 0.055% VDD, 0.058% VSS at both grades, supplies ideal at the TopMetal1 pins | met |
 | Outline | die at most 3,750,000 um2 | 3,743,528 um2 (3868.56 x 967.68 um), release 1.1's | met |
-| Starting utilization | 46% | 45.4% | met |
-| Size | about 31,000 cells | 31,393 at synthesis | met |
-| Power, bench workload, typical corner | at most 9.0 mW at 103 MHz, 10.2 mW at 120 MHz | 8.235 mW, 9.306 mW | met |
-| Cell area | at most 775,000 um2 | 763,922 um2 | met |
+| Starting utilization | 46% | 45.3% | met |
+| Size | about 31,000 cells | 31,118 at synthesis | met |
+| Power, bench workload, typical corner | at most 9.0 mW at 103 MHz, 10.2 mW at 120 MHz | 8.692 mW, 9.838 mW | met |
+| Cell area | at most 775,000 um2 | 768,756 um2 | met |
 | Script cycles, ten scans, both passes | under 40,000 | 18,357 at both grades | met |
-| Wire-delay correlation | 90% of nets over 200 um within 10%, per layer | 21.7% on the worst layer at global route | **missed** |
-| Slack correlation, 1,000 worst endpoints, both modes | no more optimistic than routed by 3% of the period (0.250 ns) | 0.099 ns at placement, 0.103 ns after the tree | met |
+| Wire-delay correlation | 90% of nets over 200 um within 10%, per layer | 19.7% on the worst layer at global route | **missed** |
+| Slack correlation, 1,000 worst endpoints, both modes | no more optimistic than routed by 3% of the period (0.250 ns) | 0.087 ns at placement, 0.135 ns after the tree | met |
 | DRC, LVS, antennas | clean | clean | met |
-| Coverage | 90% of lines and branches | 99.31% lines, 98.25% branches at both grades | met |
+| Coverage | 90% of lines and branches | 99.32% lines, 98.25% branches at both grades | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | met |
-| Scan | every flop on a chain of at most 600 | 16 chains, shift simulation passes on all 16; the 85 unused spare flops are off the chains by plan | met |
-| Hand-off views | agree with the block, at both grades | 3 misses of 69 timing quantities at each grade, all the setup of `hresetn` against `hclk` (model 1.827 ns over the block at the slow corner); the abstract's pins agree | **missed** |
-| Reset-domain crossings | no reset reaches the bus, the queue's push, the read request or the other domain between `hclk` edges | host bench: 429 resets falling between edges, none changes a watched signal | met |
+| Scan | every flop on a chain of at most 600 | 16 chains, shift simulation passes on all 16; the 76 unused spare flops are off the chains by plan | met |
+| Hand-off views | agree with the block, at both grades | 0 misses of 69 timing quantities at each grade, closest 45.0 ps; the abstract's pins agree | met |
+| Reset-domain crossings | no reset reaches the bus, the queue's push, the read request or the other domain between `hclk` edges | host bench: 525 resets falling between edges at seed 1, none changes a watched signal | met |
+| Writes cut by `hresetn` | none performed from the first `hclk` edge with `hresetn` low | host bench, seeds 1 to 4, and the top bench's 32 write-cut trials | met |
 
 The locked size limit, `cells = 62000`, is twice the requirements' estimate of about 31,000 cells.
 The design is judged here against the requirements' figure.
@@ -584,37 +677,41 @@ Make `build/` a link to a folder outside the checkout if you want runs to surviv
 
 ## Known weaknesses
 
-- Release 1.8: the views check misses on `hresetn`. Synthesis folded the scan bypass of the AHB reset's
-  synchronizer into the slave's output logic, and the timer does not prune that path with `scan_mode` held
-  low, so the worst path from `hresetn` to an `hclk` endpoint runs to `ahb_hresp`. The timing model gives it
-  1.827 ns (slow), 1.144 ns (typical) and 0.768 ns (fast) more than the block, about the `hclk` insertion
-  delay, so the model is pessimistic there. Release 1.7's synthesis left the bypass as a cell that the timer
-  prunes. A trial that dropped `-ignore_clock_latency` from the `hresetn` bound (r18-f7) missed alike and
-  changed the layout, and was not kept.
-- Release 1.8: a write whose data phase ends after `hresetn` falls and before G is performed with the data on
-  `ahb_hwdata` at its last edge, although the master is in reset then (design review, D2). Staging each write
-  until the sampled reset shows the pin high at its last edge would fix it, at two `hclk` cycles of write
-  latency that the interface's latency statement does not allow in this release.
+- Release 1.9: the behavioural models of the two library cells of the reset synchronizer's bypass
+  (`sg13g2_mux2_1`, `sg13g2_nand2b_1`) stand in `rtl/`, because the locked run scripts of the benches compile
+  every file of `rtl/` and no other model file than the clock gate's. The Makefile leaves them out of
+  `RTL_FILES`, and the sign-off takes the kit's cells; a tool that reads `rtl/*.sv` whole would read them as
+  design modules.
+- Release 1.9: the proof of `tests/proofs/pass_start.ys` (that mutant 90 changes no output) finds a
+  counterexample with the installed Yosys, on release 1.8's RTL (51ce98d) as on release 1.9's. It was not
+  traced in this release, so survivor 90 stands without a proof.
+- Release 1.9: synthesis keeps the enable multiplexers of `u_classify.window_copy`, `u_classify.run_base_copy`
+  and `u_scan_seq.cfg_*` by name. The list was read from this netlist's worst paths; another netlist may put
+  other registers behind small gates far from their loads.
+- Release 1.9: the round of repair on the global routes, with slew first, still took 0.40 ns off clk on trial
+  r19-f7's density-0.70 layout; the loss was not traced. The round does not decide the release's layout, which
+  meets the goal there after it.
+- Release 1.9: a posted write holds its queue entry two `hclk` cycles longer, so writes back to back meet wait
+  states sooner (the host bench's queued sweep saw 120 writes behind a full queue against 73 on release 1.8's
+  RTL at seed 1).
+- Release 1.9: the top bench's earlier reset trials keep driving the write's own data through the reset; only
+  its write-cut trials and the host bench model a master that drives other data in reset. The host bench's
+  check of foreign data compares against every value ever issued, not per address.
 - Release 1.8: no bench simulates a synchronizer stage that resolves late, so E, F, G and H one edge later are
   not exercised. The reset-domain review was a paper review.
 - Release 1.8: the top-level bench no longer reaches the slave's branch for a write held through the AHB reset
   that a core reset ends at the first cycle after it (`rtl/pje_ahb_slave.sv`, line 135), which the host unit
   bench reaches; no bench drives `hresetn` in test mode, so the slave's test-mode clears are not covered.
-  Coverage is 99.31% of lines and 98.25% of branches (release 1.7: 99.92% and 98.82%).
-- Release 1.8: the sign-off's crossing check takes the bypass crossing from `hresetn` to
-  `u_ahb_slave.capture_in_reset` on its written reason alone. An unbypassed reset output for that register was
-  tried (trial r18-f4) and dropped, because the resynthesized netlist failed the tree stage's SRAM lead bound.
+  Coverage is 99.32% of lines and 98.25% of branches on release 1.9 (release 1.7: 99.92% and 98.82%), with
+  line 135 and its branch still among the 9 lines and 9 branches not covered.
 - Release 1.8: the spare clock reach was raised from 300 to 350 um after a trial put a gate 333 um from an
   ungated leaf with room; the cost on the leaf's sinks (about 16 ps) is scaled from the spare review's
   175 um case, not measured.
-- Release 1.8: the wire-delay correlation is 21.7% on the worst layer against 90% (pending row; release 1.7:
-  16.1%).
+- The wire-delay correlation is 19.7% on the worst layer against 90% on release 1.9 (pending row; release 1.8:
+  21.7%, release 1.7: 16.1%).
 - Release 1.7: the flow closes on the kit's cell views (0.1.4) and its own extraction, which read the classifier's
   and the gates' paths about 0.4 ns slower than the sign-off's inputs (the open flow's copy, 0.1.3) on release
   1.6's layout. Both meet at 8.333 ns on this layout; the flow's own figures are given beside the sign-off's.
-- Release 1.7: moving the SRAM clock buffers up the tree loads its upper branches, and the spread of the
-  register arrivals after the tree is 0.244 ns against the tree stage's goal of 0.20 ns, reported and not
-  enforced; the sign-off's clock check passes (clock tree guide).
 - Release 1.7: the split gates of the block buffer have no mutants of their own. The top-level bench and the
   sign-off's random draw cover them, and the review's equivalence check found the block buffer equal before
   and after the split.
