@@ -35,7 +35,7 @@ copies and the sequencer's configuration, which behind small clock gates launche
 
 The finished layout of run `release-1.9` (`make doc/layout.png`).
 
-Its build commit is ef0a323, from which run `release-1.9` was made, and its release commit is the one that
+Its build commit is ef0a323, from which run `release-1.9` was made, and its release commit is 417f618, which
 adds the run's figures of both configurations to `runs/signoff.csv` with the record and these notes. The
 commits, in order (release 1.9 record, Commits):
 
@@ -64,8 +64,8 @@ passes at both grades (0 misses of 69 quantities a grade, closest 45.0 ps). The 
 check, the shift simulation through all 16 chains with the 76 spare flops off them, the slack correlation at
 placement and after the tree (0.087 and 0.135 ns against 0.250 ns), the flow's own final timing at both
 corners and grades, the floorplan check and the base comparison against release 1.8's final DEF. CI passed on
-the build commit (run `ci-33`, 9 minutes 58 seconds), and the commit after the release commit names that
-commit and its CI run.
+the build commit (run `ci-33`, 9 minutes 58 seconds) and on the release commit (run `ci-34`, 7 minutes 16
+seconds).
 
 The metal-only stage (`flow/eco.mk` and its scripts) stays in the tree, outside `make signoff` and CI, and
 release 1.5's change through it builds from 2bc7331 (Release 1.5).
