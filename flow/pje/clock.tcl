@@ -147,7 +147,7 @@ proc pad_sram_clock {pin own reads} {
 # SRAM leads the mean of its read registers by the planned lead. A move onto a net at the fanout limit is not
 # made. The tap stands at the branch point that it passes, so that the long wire down to the SRAM hangs on the
 # tap and not on the trunk: wired straight to the trunk, the SRAMs' own buffers slowed the registers below it
-# by up to 0.19 ns (trial r19-f3). The moves repeat until none is needed. Balance buffers ahead of the
+# by up to 0.19 ns (trial r19-f7). The moves repeat until none is needed. Balance buffers ahead of the
 # SRAM's own buffer then take back a lead of more than one step above the plan, since one branch point of the
 # trunk can be worth more than the whole window.
 set block [flow_block]
